@@ -1,0 +1,226 @@
+===========
+Plan review
+===========
+
+The plan was reviewed twice. The findings below came from reading
+the plan and the requirements and working concrete cases through them: area and
+pin counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Only faults shown by a
+failing case are listed. The plan was changed as each row states, and the
+specification holds the result. Tests are named by their testbench run.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A short preamble 30 dB above the target. The AGC measured the 16-symbol
+       sum, which still held symbols from before its own step, so it stepped
+       -30 dB twice, ran into its clamp and then cycled with a period of about
+       23 symbols, never settling within the 56-symbol short preamble. Even a
+       per-symbol peak swings (+20, 0, -20 dB) when the next measurement's
+       41-sample span still holds samples at the old gain.
+     - high
+     - The AGC measures each symbol's own peak. A hold-off skips measurements
+       until the filter span, the loop and the VGA latency all lie after the
+       step, and each step restarts the accumulation. The model and the
+       testbench's VGA apply a gain a fixed number of samples after the strobe.
+     - test=agc over arrival phase and +10 to +40 dB (gain within two codes of
+       its final value by a stated symbol, never at a clamp, settling symbol
+       reported), and a model sweep over all 44 phases
+   * - R2
+     - I and Q were paired in FIFO order after each lane had seen a reset
+       through its own synchronizer. With Q edges 10 ns after I, a core reset
+       released 5 ns after an I edge started Q one sample before I in 44% of
+       releases. A 1 us stop of one lane clock left an 8-sample skew, and one
+       extra edge a lasting one-sample skew, with no flag. A one-sample skew
+       caps signal-to-distortion near 13 dB.
+     - high
+     - Pairing by a start bit and a 2-bit tag that travel with each sample. The
+       join pairs only matching heads, and a mismatch, an overflow or a reset
+       ends the packet and waits for a common start. The integration notes
+       require the converter to start both lanes on the same sample.
+     - test=pairing (I = Q = a counter, Q clock phase swept, core and lane
+       resets released at eight phases, one lane clock stopped, one extra edge)
+   * - R3
+     - No timing tracking. At 50 ppm the peak moves one sample in 455 us, so a
+       1,500-byte packet at 1 Mb/s drifts 27 samples and fails after about byte
+       90. At 11 Mb/s the drift reaches 0.65 chip by the end.
+     - high
+     - An early-late timing tracker makes the replay skip or repeat one sample.
+     - test=ppm (1,500-byte packets at all four rates, +50 and -50 ppm with a
+       matching carrier offset, every byte and CRC correct)
+   * - R4
+     - The steady-peak test ran on 16-symbol sliding sums, which share 15 of 16
+       terms, so on noise the peak stayed put 66% of the time. With a run of
+       four, about 158 false detections per ms followed.
+     - high
+     - The steady test uses each symbol's own peak, as the reference states.
+       The sums serve only the PAR, the boundary and the registers.
+     - test=noise (10 ms of noise at several levels, false detections below
+       the stated rate, weak packets for the miss rate)
+   * - R5
+     - The sliding sum subtracted power-history entries never written since
+       power-up or reset. Random initial contents left every sum wrong by about
+       half its range. After a core reset in mid-packet, old entries of 40,000
+       subtracted from noise wrapped a sum to 410,176, a strong false peak, and
+       the AGC cut 24 dB.
+     - high
+     - A fill count per restart makes unwritten entries count as zero.
+     - test=resets (core reset in mid-packet, then noise, then a weaker
+       packet), gate simulation from random memory contents in sign-off, and
+       the four-state run with no unknown on ``gain_code``
+   * - R6
+     - ``hresetn`` through a two-flop synchronizer lost the first transfer
+       after reset. The fabric may start a write at the first edge after
+       release, while the slave is still in reset with ``HREADYOUT`` high, so
+       the write completes OKAY and is lost.
+     - medium
+     - ``hresetn`` resets the ``hclk`` domain directly and is timed as an
+       ``hclk`` input with recovery and removal checks.
+     - test=resets (``hresetn`` alone in mid-traffic, a write in the first
+       cycle after release, read back)
+   * - R7
+     - With a toggle handshake for the configuration, an ``hclk`` reset after
+       one transfer looked like a new request and loaded defaults, but after
+       two transfers it did not. A core reset reloaded or not in the same way,
+       while the registers read the programmed values.
+     - medium
+     - A four-phase handshake idle at 0, each side's reset state crossed to the
+       other, requests ignored while ``hclk`` is in reset, the bundle sent
+       again after either reset, and a stated outcome for each reset.
+     - test=resets (one and two writes, each followed by ``hresetn`` alone and
+       by ``core_rst_n`` alone, and a packet that only the programmed settings
+       accept)
+   * - R8
+     - A core reset alone left the MAC with an open frame. With 40 of 100 bytes
+       taken, a reset and then a 60-byte packet, the MAC saw 100 bytes ending
+       in the second packet's status, lost both packets, and the status
+       contradicted the count.
+     - medium
+     - After a core reset the output buffer first sends a RESET status record
+       with ``mac_last``. The byte withdrawn at reset is the stated exception
+       to valid/ready.
+     - test=resets (a MAC model that is not reset, core reset in mid-packet,
+       then another packet)
+   * - R9
+     - No sky130hd cell meets the SRAMs' 0.04 ns slew limit on address and
+       mask pins at ss. A buf_12 into a bare pin gives 42 ps, buf_8 through
+       200 um of channel 123 ps, repair stops with RSZ-0090, and the sign-off
+       slew check would fail on about 90 pins.
+     - medium
+     - A run-time copy of the views without the limit, a reachable
+       ``set_max_transition`` on those pins, and a listed reason in the
+       sign-off file.
+     - the first placement run's repair log at ss, and the slew items of the
+       sign-off timing check at ss
+   * - R10
+     - The outline was sized from the synthesized area alone, (0.47 + 1.357) /
+       4.05 mm2 = 45.1%, before taps and the 15 to 30% growth from scan, tree
+       and repair, so the routed design would land at 46 to 50%.
+     - medium
+     - Utilization is measured on the routed database, the core estimate is
+       raised to about 4.45 mm2, and the outline is set at RTL freeze from the
+       first full pass.
+     - utilization script on the routed database of every full run
+   * - R11
+     - The locked cell ceiling of 76,000 lets synthesis reach 114,000 cells,
+       since sign-off allows 1.5 times the figure.
+     - medium
+     - Not changed. Synthesis settings alone move the count by up to 1.8
+       times, so the figure is a ceiling against gross growth. The placed count
+       is reported against the estimate, and ``CCK_COLUMNS`` is chosen to come
+       nearest it.
+     - cell count in the run table at every synthesis
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - An 11 Mb/s packet. On the CCK payload the Barker correlation gives about
+       33 A^2 against 121 A^2 on the preamble, so the AGC read the level 5 to
+       6 dB low, raised the gain in mid-payload and followed the data.
+     - high
+     - The gain is held from replay start until the packet ends or is
+       abandoned, and no ``gain_strobe`` falls in a payload.
+     - test=agc (11 Mb/s and 5.5 Mb/s packets, no strobe between replay start
+       and the record, gain field of the record checked)
+   * - S2
+     - A detection with no SFD after it, from a reception that began after a
+       frame's SFD or from a false detection. Nothing ended the search, so
+       detection stayed off and the gain held, and every later frame was lost.
+     - high
+     - The search is abandoned when no SFD has ended within the limit counted
+       from replay start, given in the specification. The replay stops,
+       detection resumes, the gain is released, nothing reaches the MAC and a
+       counter records it.
+     - test=review (a frame entered after its SFD, and a forced false
+       detection, each followed by a good frame)
+   * - S3
+     - A reset of one lane while the other streamed. The join could pair new I
+       samples with old Q samples, or wait for a pair that never came.
+     - high
+     - A start bit in every FIFO word. While unpaired, words without it are
+       discarded and the heads are paired only when both carry it. While
+       paired, unequal start bits are a mismatch. A stale start word is dropped
+       when its FIFO fills while the other is empty.
+     - test=pairing (each lane reset alone in mid-traffic, then a common
+       restart, every pair with I equal to Q)
+   * - S4
+     - The MAC stalled while a long frame arrived. The buffer filled, the
+       frame's end was lost, and the next frame's bytes were appended to it.
+     - high
+     - Four words stay reserved for the open frame's record. When only those
+       are free the rest of the frame is dropped and a BUFFER_OVERFLOW record
+       with ``mac_last`` closes it. A new frame is admitted only when its
+       record has room, and is otherwise dropped whole and counted.
+     - test=stalls (MAC stalls of several lengths across frame boundaries,
+       every frame closed by a record whose count matches)
+   * - S5
+     - A core reset returned ``gain_code`` to its reset value without a strobe,
+       so the VGA kept its old gain while the AGC computed from the reset
+       value, and the first step landed wrong by their difference.
+     - medium
+     - After the core reset is released, one ``gain_strobe`` carries the reset
+       code, and a hold-off passes before any measurement.
+     - test=resets (core reset with the VGA model at a low gain)
+   * - S6
+     - The window was changed while running. The sums kept the power of the old
+       window, and only entries of the new age were subtracted, so the error
+       stayed until the next restart and gave a false PAR and boundary.
+     - medium
+     - A configuration load that changes the window restarts the accumulation,
+       the sums and the fill count, as does an ``hclk`` reset that brings
+       another default.
+     - test=review (window changed from 16 to 4 and back in mid-traffic, and
+       ``hresetn`` with a programmed window, against the model)
+
+
+Budgets that held
+=================
+
+These were recomputed and held: the north macro row against the
+core width, the south-edge pin count and order, the 12-cycle gain loop at ss
+with scan flops, the derate and the uncertainty, the SRAM read path, the lane
+window and spread, the core clock insertion from the west-edge pin, the port
+budgets, the bandwidth of the sample and power history ports, and the replay
+catch-up within the preamble.

@@ -1,0 +1,952 @@
+===========================
+pianette-rxfe specification
+===========================
+
+pianette-rxfe is the 802.11b DSSS/CCK receive front end of an industrial Wi-Fi
+baseband, and the chip holds one instance of it. It takes I and Q samples from
+the converter interface block on its south edge, finds packets, sets the VGA
+gain, removes the carrier frequency offset, demodulates 1, 2, 5.5 and 11 Mb/s
+frames and passes their bytes to the MAC. The OFDM receive path and the MAC are
+separate blocks.
+
+The block is written in SystemVerilog and hardened flat as one level,
+``pianette_rxfe``, in sky130hd with the project's own Yosys and OpenROAD flow.
+It is estimated at 38,000 placed cells and holds six SRAM macros. At that size a
+partition would buy no run time, so the lane capture is kept apart by placement
+regions instead.
+
+The gain, packet detection, symbol boundary and frequency algorithms follow
+"The Study of Front-End Signal Process for Wireless Baseband Applications",
+sections 4.1 to 4.4. The reference model in ``model/`` implements this document
+bit for bit and writes the vectors that the testbench reads. What is seen at the
+ports and registers is specified in the interface document.
+
+
+Operation
+=========
+
+The converter streams both lanes continuously at 44 MS/s, four samples per chip
+and 44 per Barker symbol. Each lane is captured on its own forwarded clock and
+written into its own asynchronous FIFO. The core pops both FIFOs together, pairs
+I with Q and accepts at most one complex sample per ``core_clk`` cycle. Every
+paired sample is written to the sample history.
+
+The live path runs a Barker matched filter and the complex power on every
+sample, and tracks the power at each of the 44 positions of a symbol. From each
+symbol's peak the AGC steps the VGA gain. Packet detection counts symbols whose
+peak position holds still or whose peak-to-average ratio (PAR) is high, and
+declares a packet after a programmed run of them.
+
+After detection the boundary is latched and the frequency estimate runs for a
+few more symbols. The demodulator then replays the history from well before the
+boundary, through the NCO and rotator, so that the whole preamble is
+demodulated with the corrected frequency. It finds the SFD, checks the header
+and decodes the PSDU at the header's rate. The bytes and a status record go into
+the output buffer, which feeds the MAC over a valid/ready stream. Detection
+resumes when the packet ends.
+
+The sample path has no back-pressure. At 44 MS/s on an 80 MHz clock a sample
+arrives in 55% of the cycles, and every unit keeps up with one sample a cycle.
+Only the output buffer sees back-pressure, from the MAC.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional
+     - Shift
+     - Setup / hold uncertainty
+     - Contents
+   * - ``core_clk``
+     - chip PLL, west edge
+     - 80 MHz (12.5 ns)
+     - 20 MHz
+     - 0.35 / 0.05 ns
+     - everything not listed below, all six SRAMs
+   * - ``adc_i_clk``
+     - forwarded with the I lane
+     - 44 MHz (22.727 ns)
+     - 20 MHz
+     - 0.7 / 0.05 ns
+     - I capture flops, I FIFO write side
+   * - ``adc_q_clk``
+     - forwarded with the Q lane
+     - 44 MHz (22.727 ns)
+     - 20 MHz
+     - 0.7 / 0.05 ns
+     - Q capture flops, Q FIFO write side
+   * - ``hclk``
+     - fabric
+     - 50 MHz (20 ns)
+     - 20 MHz
+     - 0.6 / 0.05 ns
+     - AHB-Lite slave, register file
+
+All four clocks are asynchronous to each other in both modes, and none is
+generated or divided inside the block. Clock gating uses only the
+``rxfe_clock_gate`` wrapper around sky130_fd_sc_hd__sdlclkp, whose test enable
+is driven by ``scan_mode`` so that every gate is open in test.
+
+The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
+``shift`` both are 1 by case analysis and every clock runs at 20 MHz.
+
+
+Resets
+======
+
+Each domain has its own active-low reset pin, asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Resets
+     - Released
+   * - ``core_rst_n``
+     - the core domain, and both sides of both lane FIFOs
+     - through ``rxfe_reset_sync`` on each clock it reaches
+   * - ``adc_i_rst_n``
+     - the I capture and FIFO write side, and the I FIFO read side
+     - through ``rxfe_reset_sync`` on ``adc_i_clk`` and on ``core_clk``
+   * - ``adc_q_rst_n``
+     - as ``adc_i_rst_n`` for the Q lane
+     - as ``adc_i_rst_n``
+   * - ``hresetn``
+     - the ``hclk`` domain
+     - directly, since the fabric releases it synchronously to ``hclk``
+
+Both sides of a lane FIFO are reset together and released in their own domains.
+``hresetn`` is timed as an ``hclk`` input with recovery and removal checks. A
+synchronizer on it would keep the slave in reset for two edges after the fabric
+had released it, with ``HREADYOUT`` high, and a transfer in the first cycle
+would then be lost. In ``scan_mode`` the reset synchronizers pass their input
+straight through.
+
+A reset of one domain alone does the following. The reset values at the ports
+are listed in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - While asserted
+     - After release
+   * - core
+     - Any packet ends, without a status at that time. ``mac_valid`` falls, even
+       if a byte was on offer. ``gain_code`` returns to its reset value without
+       a strobe. Both lanes drop their samples, the FIFOs and the output buffer
+       empty, and the counters clear. The registers keep their values.
+     - The output buffer first offers a status record with the RESET code. The
+       AGC sends one ``gain_strobe`` with the reset code and then waits one
+       hold-off before it measures. The core runs on the default configuration
+       until the register side has sent the bundle again. Both lanes wait for a
+       new common start.
+   * - one lane
+     - That lane drops its samples and its FIFO empties. The join reports a lane
+       fault, so an open frame closes with LANE_FAULT, the packet sequencer
+       returns to search and the gain is released. The other lane's words are
+       discarded.
+     - Both lanes wait for a new common start. The AGC, the counters and the
+       output buffer carry on.
+   * - ``hclk``
+     - The registers return to their defaults, and the core uses the defaults
+       too. The core ignores configuration requests, and status snapshots stop.
+     - The register side sends the bundle again and snapshots resume. Packet
+       reception, the gain bus and the MAC stream carry on throughout.
+
+No port accepts a transfer while the logic behind it is in reset. A lane drops
+every sample while its write side is in reset. The MAC stream offers nothing and
+ignores ``mac_ready`` while the core is in reset, and the gain bus does not
+strobe. The AHB-Lite slave takes no transfer while ``hresetn`` is low. The AHB
+port stays open during a core reset because the registers live in the ``hclk``
+domain. A configuration written then reaches the core after it leaves reset.
+
+A reset pulse must last at least three cycles of the slowest clock that the pin
+reaches. The pins may be released in any order.
+
+
+Data path
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Rate
+   * - ``rxfe_lane_capture`` (two)
+     - capture flops on the forwarded clock, start detect and sample tag,
+       ``rxfe_async_fifo`` write side
+     - 44 MS/s a lane
+   * - ``rxfe_lane_join``
+     - pops both FIFOs and pairs I with Q by start bit and tag, reports faults
+     - 1 sample a cycle
+   * - ``rxfe_sample_history``
+     - packs and writes every paired sample, replays from a given index
+     - write 1 word per 4 samples, replay up to 1 sample a cycle
+   * - ``rxfe_barker_mf`` (live)
+     - Barker-11 matched filter at every sample, taps 4 samples apart
+     - 1 a cycle
+   * - ``rxfe_power``
+     - complex power
+     - 1 a cycle
+   * - ``rxfe_power_tracker``
+     - per-symbol peak in one cycle, power per position accumulated over the
+       window through the power history, PAR, peak position and boundary
+     - 1 a cycle
+   * - ``rxfe_packet_detect``
+     - detection run, packet sequencing, replay start index
+     - 1 a symbol
+   * - ``rxfe_agc``
+     - gain step in dB from the per-symbol peak, drives the gain bus
+     - 1 a symbol
+   * - ``rxfe_freq_est``
+     - CORDIC phase of each symbol peak, folded differences averaged over four
+       symbols, NCO increment
+     - 1 a symbol
+   * - ``rxfe_nco``, ``rxfe_rotator``
+     - phase accumulator, sine table, rotation of replayed samples
+     - 1 a cycle
+   * - ``rxfe_barker_mf`` (demodulator)
+     - despreads the rotated replay
+     - 1 a cycle
+   * - ``rxfe_timing_track``
+     - early-late measure, makes the replay skip or repeat one sample
+     - 1 a symbol
+   * - ``rxfe_dsss_demod``
+     - DBPSK and DQPSK differential detection
+     - 1 a symbol
+   * - ``rxfe_cck_bank``
+     - ``CCK_COLUMNS`` correlator columns, all 64 codewords in
+       64 / ``CCK_COLUMNS`` cycles
+     - 1 a CCK symbol
+   * - ``rxfe_descrambler``
+     - self-synchronizing descrambler
+     - 1 bit a cycle
+   * - ``rxfe_plcp``
+     - SFD search, header and CRC-16, rate switch, PSDU byte count, status
+     - per bit
+   * - ``rxfe_demod_ctrl``
+     - symbol timing, chip gathering and rate switch of the demodulator
+     - 1 a cycle
+   * - ``rxfe_out_buffer``
+     - output FIFO in the output buffer SRAMs, MAC stream
+     - 1 byte a cycle out
+   * - ``rxfe_ahb_regs``
+     - AHB-Lite slave, registers, configuration and status handshakes
+     - 1 transfer an ``hclk`` cycle
+   * - ``pianette_rxfe``
+     - instances and wiring only
+     -
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``rxfe_sram_512x32``, ``rxfe_sram_1024x8``, ``rxfe_sram_256x32``,
+``rxfe_clock_gate``, ``rxfe_sync`` (two flops, named ``sync_stage1_q`` and
+``sync_stage2_q``) and ``rxfe_reset_sync``.
+
+``CCK_COLUMNS`` is a parameter of the top. It is 16 by default, and 8 and 32
+are also legal. A CCK symbol is 8 chips, or 32 samples, which is 727 ns or 58
+core cycles, so even 8 columns (8 cycles) leave a wide margin. The value that
+brings the placed cell count nearest the estimate is chosen at RTL freeze.
+
+
+Algorithms
+==========
+
+Gain
+----
+
+"The Study of Front-End Signal Process for Wireless Baseband Applications",
+section 4.1, computes the next gain as the current gain less the ratio of the
+measured to the desired Barker correlator power in dB (eq. 4-4). It measures
+the average correlator power while acquiring and each symbol's peak power
+(eq. 4-1 and 4-5) while tracking.
+
+The design uses the per-symbol peak power in every state, because the peak
+reacts within one symbol while accumulated sums still hold power from before the
+last step. It adapts the rule as follows:
+
+* The peak is measured in quarter dB by a leading-one search and a table, and
+  the step is rounded to whole dB, which is the VGA's step.
+* A step no larger than the deadband is not taken.
+* After each step a hold-off skips the symbols whose matched-filter span can
+  still hold samples at the old gain.
+* The new gain is clamped to the programmed limits.
+* There is no tracking state. The gain is held while a packet is received,
+  because on a CCK payload the Barker peak no longer measures the level (see
+  Packet sequencing).
+
+Packet detection
+----------------
+
+Section 4.2 counts symbols in which the peak position is within one chip of the
+previous symbol's or the PAR is above a level, and declares a packet after a
+run of them (eq. 4-9 and 4-10). The design applies the steady-position test to
+each symbol's own peak, as that rule states, but within one sample (a quarter
+chip), and takes the PAR from the sums accumulated over the window. Sliding sums share all but one symbol, so on noise
+their peak position holds still most of the time and cannot serve the steady
+test. The run length is the register field ``run_len``.
+
+Symbol boundary
+---------------
+
+Section 4.3 chooses between the peak and the pilot, which is the first position
+over a threshold (eq. 4-13), by the priority rule of eq. 4-15. The design takes
+the pilot alone, on the accumulated sums. Positions are counted from the
+session's first sample rather than from the transmitted symbol, so "first" is
+counted round the ring from the position half a symbol after the previous
+accumulated peak. The threshold is the previous symbol's accumulated peak
+shifted right by ``bnd_shift``. The boundary of the detecting symbol is latched,
+and the timing tracker follows any later drift, which the reference leaves out.
+
+Frequency estimate
+------------------
+
+Section 4.4 takes the phase of each symbol's correlator peak (eq. 4-20), folds
+the difference of consecutive phases into +/-90 degrees (eq. 4-22), averages
+four differences (eq. 4-23) and rotates the samples by the estimate (eq. 4-24).
+The design computes the phase by CORDIC instead of the absolute-to-relative
+table of the reference, and rotates the replayed samples rather than the live
+ones. The fold removes the 180-degree steps of the DBPSK preamble. It limits the
+offset to 90 degrees a symbol (250 kHz), well above the 45 degrees a symbol
+that two ends at 25 ppm each give at 2.48 GHz. The reference's CFO tracking,
+which resets the NCO phase (eq. 4-25), is left out, because differential
+detection absorbs the residual phase.
+
+
+Numerics
+========
+
+Every stage works on integers in two's complement, and ``>>>`` is an arithmetic
+shift that rounds toward minus infinity. The model and the RTL share the tables
+given here.
+
+Lane capture and FIFO
+---------------------
+
+The capture flops take D straight from the input pins. Each lane writes an
+11-bit word ``{start, tag[1:0], data[7:0]}`` for every captured sample with
+valid high while it is running. A lane starts running on a sample with valid
+high that follows a sample with valid low (the start sample, with ``start`` = 1
+and tag 0). The tag counts samples since the start, modulo 4. A lane stops
+running when valid falls, when a write meets a full FIFO (that sample is lost)
+and in reset. A lane released from reset with valid already high does not start
+until valid has fallen and risen again.
+
+The FIFO holds 16 words, with 5-bit Gray pointers crossed by two-flop
+synchronizers both ways and storage in flops on the write side. A word written
+at a lane edge can be popped at the second ``core_clk`` edge after it at the
+earliest.
+
+Join and position
+-----------------
+
+The join's pairing rules are given under I/Q pairing. A pair reaches the join
+output two cycles after the pop edge. The first pair of a session has position
+0, and the position counts 0 to 43 and wraps. Symbol *k* of a session is
+samples 44\ *k* to 44\ *k* + 43.
+
+Live matched filter and power
+-----------------------------
+
+The Barker sequence is ``b = +1 -1 +1 +1 -1 +1 +1 +1 -1 -1 -1``, with b[0] sent
+first. For input sample *n*, on I and Q apart::
+
+    y[n] = sum over k = 0..10 of b[k] * x[n - 4*(10 - k)]
+
+The output is 12 bits, exact, three cycles after the input (delay line and two
+adder-tree stages). On the first sample of a session every older tap is cleared.
+The power is ``p = (yi*yi + yq*yq) >> 6``, 16 bits unsigned (at most 61,952),
+two cycles later.
+
+Power tracker
+-------------
+
+The per-symbol peak takes the sample at position 0 and then each sample whose
+power is strictly greater. At position 43 it registers ``sym_peak``, its
+position and the matched-filter values (I, Q) at the peak.
+
+Power is accumulated per position over the window *W* (1 to 16 symbols). The
+history entry of a sample is at address ``slot*44 + pos``, where the slot runs
+0 to *W* - 1 and advances each symbol. Port 1 reads the entry *W* symbols old and
+port 0 writes the new power at the same address later. Each position's sum is
+20 bits, which holds 16 full-scale symbols::
+
+    acc[pos] <= acc[pos] + p - (fill >= W ? old : 0)
+
+``fill`` counts completed symbols since the last restart and saturates at 16, so
+an entry not written since the restart counts as zero.
+
+At the end of each symbol, after its last update, the tracker gives:
+
+* ``acc_peak`` (20 bits) and ``acc_peak_pos``, the largest updated sum and its
+  position (an equal sum keeps the earlier position).
+* ``acc_sum``, the sum of the 44 updated values (26 bits).
+* ``avg = (acc_sum * 1489) >> 16``, which divides by 44.
+* ``par = min(255, floor(16 * acc_peak / avg))``, or 255 when ``avg`` is 0.
+* ``boundary``. With ``start = (prev_acc_peak_pos + 22) mod 44`` and
+  ``thr = prev_acc_peak >> bnd_shift``, the boundary is the position *p* with
+  ``acc[p] > thr`` whose distance ``(p - start) mod 44`` is smallest. If no
+  position is over the threshold, it is this symbol's ``acc_peak_pos``. The
+  previous values are 0 after a restart.
+
+A restart clears every sum, the slot and ``fill``. It is requested by a gain
+step, by a configuration load that changes the window (an ``hclk`` reset that
+brings another default included) and by a packet end, and it takes effect at the
+next position 0. A session start restarts at once.
+
+Detection run
+-------------
+
+At each symbol end, ``steady`` is true when the circular distance between this
+and the previous symbol's peak position on the 44-position ring is 1 or less.
+The first symbol after a restart has no previous position, so it is not steady.
+``strong`` is true when ``par > par_level``. The run counts up, saturating at
+15, while either holds, and returns to 0 otherwise. It is also cleared at a
+session start, on entry to search and at a detection. A packet is detected when
+the run reaches ``run_len`` in search.
+
+AGC
+---
+
+At each symbol end the peak *P* is measured in quarter dB. With *e* the index
+of the leading one and *m* the five bits below it (zeros padded when *e* < 5)::
+
+    meas_q = 0 if P == 0, else E[e] + T[m]
+    E[e] = floor(40*log10(2)*e + 0.5)
+         = 0 12 24 36 48 60 72 84 96 108 120 132 144 157 169 181
+    T[m] = floor(40*log10(1 + m/32) + 0.5)
+         = 0 1 1 2 2 3 3 3 4 4 5 5 6 6 6 7 7 7 8 8 8 9 9 9 10 10 10 11 11 11 11 12
+    step_db = (target_q - meas_q + 2) >>> 2
+
+While the hold-off count is above 0 it is decremented and no step is taken.
+Otherwise, if ``|step_db| > deadband``, the new gain is
+``min(gain_max, max(gain_min, gain + step_db))``, so ``gain_max`` wins when the
+limits cross. If the new gain differs from the old, ``gain_code`` takes it with
+a one-cycle ``gain_strobe``, the hold-off count is loaded from ``holdoff`` and
+the tracker restarts. A change of the limits applies from the next step, with no
+immediate re-clamp.
+
+The default ``holdoff`` skips two symbols. After a step from symbol *k*, the
+first measurement used is that of symbol *k* + 3, whose matched-filter span
+starts no earlier than sample 44\ *k* + 92. The testbench's VGA model applies a
+gain from sample 44\ *k* + 67, and the VGA obligation is derived in the
+integration notes.
+
+After the core reset is released, the AGC strobes the reset code once, at the
+first clock edge after the core leaves reset, and loads the hold-off.
+
+Phase and estimate
+------------------
+
+The phase of each symbol peak (x = peak I, y = peak Q, 12 bits) is computed in
+1/32768 of a turn, with 16-bit working registers::
+
+    if x == 0 and y == 0: theta12 = 0
+    base = 0; if x < 0: x = -x, y = -y, base = 16384
+    x = x << 2; y = y << 2; z = 0
+    for i in 0..13:
+        if y >= 0: (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A[i])
+        else:      (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i])
+    A = 4096 2418 1278 649 326 163 81 41 20 10 5 3 1 1
+    theta12 = ((((base + z) mod 32768) + 4) >> 3) mod 4096
+
+Each iteration uses the previous x and y. The difference from the previous
+phase is wrapped to -2048..2047, then folded: above 1024 it loses 2048, below
+-1024 it gains 2048. The estimate is the sum of the last four differences
+``>>> 2``, 12 bits signed, in 1/4096 of a turn per symbol. It restarts with each
+session and is latched at the end of the estimate phase, when four differences
+always exist.
+
+NCO and rotator
+---------------
+
+The increment per sample is ``inc = (-((est * 5958) >>> 6)) mod 2**24`` on a
+24-bit phase, since 5958 / 64 is close to 4096 / 44. Replayed sample *k*
+(*k* = 0 for the first one emitted) is rotated by phase ``k * inc mod 2**24``.
+The table index is ``phase[23:14]``, and the table holds
+``floor(511*cos(2*pi*j/1024) + 0.5)`` and the sine alike, 10 bits signed
+(a quarter-wave table is allowed). The rotation is::
+
+    ri = sat8((i*c - q*s + 256) >>> 9)
+    rq = sat8((i*s + q*c + 256) >>> 9)
+
+``sat8`` clamps to -128..127.
+
+Demodulator
+-----------
+
+A second matched filter despreads the rotated replay. At each boundary sample
+(replay index *r0* + 44\ *k*, counted in emitted samples) it gives the complex
+output *z*, and the powers one sample early and one late.
+
+The timing tracker adds 1 to a score when the late power is greater, subtracts 1
+when the early power is greater, and clears it at replay start. At +8 the replay
+skips one sample and at -8 it repeats one, and the score returns to 0. For CCK
+the early and late powers are those of the winning codeword.
+
+Differential detection uses ``w = z[k] * conj(z[k-1])`` at full precision. A
+DBPSK bit is 1 when ``Re(w) < 0``. A DQPSK dibit (first bit first) is decided as
+follows. When ``|Re(w)| >= |Im(w)|`` it is 00 if ``Re(w) >= 0`` and 11 if not.
+Otherwise it is 01 if ``Im(w) > 0`` and 10 if not.
+
+On-time chip *j* of CCK symbol *m* is replay sample ``b + 4 + 32*m + 4*j``,
+where *b* is the boundary sample of the last header symbol. With phases in
+quadrants (q times 90 degrees) and phi1 = 0, the codeword of index
+``p2q*16 + p3q*4 + p4q`` is::
+
+    c = ( e^j(p2+p3+p4), e^j(p3+p4), e^j(p2+p4), -e^j(p4),
+          e^j(p2+p3),    e^j(p3),    -e^j(p2),   1 )
+
+The bank scores ``|sum of r[j] * conj(c[j])|^2`` exactly and the largest wins,
+the lowest index on a tie. At 11 Mb/s all 64 codewords are searched. At 5.5 Mb/s
+only those with p3q = 0, p2q of 1 or 3 and p4q of 0 or 2 are searched. The
+bits follow IEEE Std 802.11-2016, clause 16. The dibit d0 d1 comes from phi1 by
+the DQPSK rule on the winner's output against the previous symbol's (the last
+header symbol's *z* for the first), with 180 degrees removed on odd PSDU
+symbols, counting from 0. At 11 Mb/s the dibits d2 d3, d4 d5 and d6 d7 are the
+quadrants of p2, p3 and p4 (0 is 00, 1 is 01, 2 is 10, 3 is 11). At 5.5 Mb/s
+d2 is 1 when p2q is 3 and d3 is 1 when p4q is 2.
+
+The descrambler is ``out = in ^ s[4] ^ s[7]``, where ``s[1]`` is the previous
+received bit, and starts from zero at replay start.
+
+PLCP
+----
+
+The long SFD is 0xF3A0 and the short SFD 0x05CF, both sent least significant
+bit first. The 48 header bits after the SFD (1 Mb/s after a long preamble,
+2 Mb/s after a short one) are SIGNAL, SERVICE and LENGTH, each sent least
+significant bit first, and the CRC. The CRC-16 (x^16 + x^12 + x^5 + 1) covers
+the first 32 header bits in the order sent, starts from all ones, and is sent
+inverted with the x^15 term first. SIGNAL 0x0A, 0x14, 0x37 and 0x6E select 1,
+2, 5.5 and 11 Mb/s, and any other value is a rate error. The PSDU length in
+bytes is ``LENGTH/8``, ``LENGTH/4``, ``floor(LENGTH*11/16)`` and
+``floor(LENGTH*11/8) - SERVICE[7]`` at the four rates, each rounded down, and
+is at most 4,095. The PSDU starts with the first symbol after the header.
+
+
+I/Q pairing
+===========
+
+The lanes carry the same converter samples on clocks of equal frequency and
+unknown phase. The core therefore pairs them by the start bit and tag that
+travel with the data, never by when a reset or a flush reaches each lane.
+
+The join has two states. While unpaired, it discards every head word without a
+start bit, and pairs the two heads when both carry one. That pair is the first
+of a new session. If one head carries a start bit while the other FIFO is empty
+and the start word's FIFO holds 12 words or more, the start word is stale and is
+discarded. Twelve samples is far more than the offset between the lanes.
+
+While paired, the join pops both FIFOs when both hold a word. It reports a fault
+and goes back to unpaired in these cases:
+
+* The heads' tags differ, or their start bits differ (mismatch). Nothing is
+  popped, and the start word that remains waits for its partner.
+* One FIFO holds 12 words or more while the other is empty (unpaired).
+* Either lane's read side is in reset (lane reset). This is reported once.
+
+Two heads that both carry a start bit with equal tags start a new session in
+place. Every new session and every fault ends the packet in progress. A slip by
+a multiple of four samples keeps the tags equal and is not detected. Such a slip
+needs missed clock edges, because an overflowing FIFO stops its lane, which the
+other lane then reports as unpaired.
+
+
+Tracking and replay
+===================
+
+The per-symbol peak feeds the AGC, the steady test and the frequency estimate.
+The accumulated sums feed the PAR, the boundary and the status registers.
+
+The sample history packs four samples into a word (sample 4\ *w* + *j* in byte
+*j*), writes I and Q words at address *w* mod 512 when the fourth sample
+arrives, and counts sample indices from 0 at the session start. At replay start
+the replay boundary is ``r0 = n_b - 32*44``, where ``n_b`` is the session index
+of the latched boundary, or ``n_b mod 44`` when the session is younger. The
+replay emits samples from ``r0 - 43`` (or from 0 if that is negative) so that
+the matched-filter output at ``r0`` is complete. It emits up to one sample a
+cycle, but only samples whose word has been written.
+
+The replay starts about 38 symbols behind the writer, gains 0.45 samples a cycle
+on it, and catches up within about 46 us. It never reads a word that has not
+been written. If the writer comes within 64 samples of overwriting the next
+sample to replay, that is, more than 1,984 samples ahead, the packet ends with
+REPLAY_OVERRUN.
+
+Transmitter and receiver clocks may differ by 50 ppm, which moves the peak one
+sample in 455 us and 27 samples over a 1,500-byte packet at 1 Mb/s. The
+timing tracker follows this by making the replay skip or repeat a sample. The
+NCO counts emitted samples.
+
+
+Packet sequencing
+=================
+
+The sequencer has three states:
+
+1. Search. The live path runs and the AGC steps freely.
+2. Estimate. Entered on detection with the boundary latched. The frequency
+   estimate runs for four more symbols and is then latched.
+3. Replay. The replay starts and the gain is held.
+
+The following rules bound each packet. Each answers a failing case of the plan
+review (see the design review).
+
+* The gain is held from the end of the symbol that latches the estimate, which
+  starts the replay, until the packet ends or is abandoned. That symbol's
+  measurement gives no step, and there is no ``gain_strobe`` during a payload.
+  On an 11 Mb/s payload the Barker correlation of CCK chips is about 33 A^2
+  against 121 A^2 on the preamble, so an AGC that kept running would read 5 to
+  6 dB low and follow the data.
+* The search is abandoned when no SFD has ended within 176 symbols of replay
+  start, which is a long preamble (144 symbols) plus the 32 symbols that the
+  replay starts before the boundary. The replay stops, the sequencer returns to
+  search, the gain is released and the accumulation restarts. Nothing is sent to
+  the MAC, and the abandon counter counts it. A packet that begins during a
+  search that is later abandoned is received at the held gain, or missed.
+* A lane fault or a new session in any state returns the sequencer to search,
+  and a frame that is open closes with LANE_FAULT.
+* A frame always ends with its status record. The output buffer keeps room for
+  the open frame's record, closes a frame that reaches that reserve with
+  BUFFER_OVERFLOW, and drops whole, with a count, a frame that it cannot admit
+  with room for its record. The word counts are given with the MAC stream in the
+  interface document.
+* After a core reset the AGC strobes the reset code once and then holds off, so
+  that the VGA and the AGC agree.
+* A configuration load that changes the window restarts the accumulation, as
+  does an ``hclk`` reset that brings another default.
+
+A frame opens when its header has passed the CRC and rate checks. A header error
+gives a status-only record. An abort before the header is complete writes
+nothing. An abort after a good header, before or during the PSDU, writes the
+record with the abort's code. When the packet ends, whether with a frame's
+status, an abort or an abandon, the sequencer returns to search and the
+accumulation restarts.
+
+
+Gain loop budget
+================
+
+The loop is counted from the cycle in which a symbol's last sample leaves its
+lane FIFO to the cycle in which the registered gain bus changes, and the
+specification's limit is 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - FIFO read and pairing
+     - 2
+   * - matched filter (delay line, two adder-tree stages)
+     - 3
+   * - power
+     - 2
+   * - per-symbol peak compare-and-select
+     - 1
+   * - dB conversion (leading one, table)
+     - 2
+   * - gain update and clamp
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 12
+
+This leaves two cycles of margin. The accumulation is off this path. At ss with
+scan flops, the 5% derate, the setup uncertainty and the core skew, a stage
+has about 9.4 ns for logic (estimate). The testbench measures the loop at every
+gain step and reports the largest as ``bench_max_gain_loop_cycles``.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro (size, um)
+     - Contents
+     - Ports used
+   * - ``u_hist_i``, ``u_hist_q``
+     - sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.5)
+     - sample history, four samples a word, 2,048 samples a lane
+     - port 0, writes first and replay reads in the gaps
+   * - ``u_pwr_hi``, ``u_pwr_lo``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8 (455.3 x 446.5)
+     - power history, 44 positions by 16 symbols, high and low bytes
+     - port 1 reads the entry *W* symbols old, port 0 writes the new one
+   * - ``u_obuf_0``, ``u_obuf_1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8 (479.8 x 397.5)
+     - output buffer, one 512-word FIFO, one byte or status byte a word
+     - port 0, writes first
+
+The six macros take 1.357 mm2. Port 0 of the sample history carries a write
+every four samples (14% of cycles at 44 MS/s) and a replay read every four
+replayed samples (at most 25%). Each power-history port works in 55% of the
+cycles, and the history uses 704 of its 1,024 entries. A read and a write of the
+same power-history address never fall in the same cycle, because the write of a
+position follows its read and the next read is the next position. The output
+buffer takes at most one byte per 58 cycles from the demodulator (11 Mb/s)
+plus four status words a frame, so the MAC reads fill the other cycles. It
+absorbs a MAC stall of about 370 us at 11 Mb/s before the reserve is reached.
+
+Read data comes after the falling edge and is registered at the next rising
+edge with no logic between. The read path has about 4.5 ns of slack at ss
+(estimate on the typical-only views). The kit's views limit the address and
+mask pins to a 0.04 ns slew, which no sky130hd cell meets at ss even on a bare
+pin. The flow therefore uses a run-time copy of the views without that limit,
+the SDC sets a reachable ``set_max_transition`` on those pins, and the sign-off
+file lists them under ``[[timing.macro_pin]]`` with this reason. Unused port-1
+inputs are tied inactive in the wrappers. The views are typical only, so the
+SRAMs carry a 10% derate at every corner and every figure that rests on them is
+an estimate.
+
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - lane write pointer (Gray)
+     - ``core_clk``
+     - two-flop synchronizer
+   * - core read pointer (Gray)
+     - lane clock
+     - two-flop synchronizer
+   * - lane FIFO words
+     - ``core_clk``
+     - qualified by the synchronized write pointer
+   * - ``core_rst_n``, ``adc_i_rst_n``, ``adc_q_rst_n``
+     - each clock they reach
+     - reset synchronizer
+   * - configuration bundle
+     - ``hclk`` to ``core_clk``
+     - four-phase request and acknowledge, idle at 0, bundle held until
+       acknowledged
+   * - status snapshot
+     - ``core_clk`` to ``hclk``
+     - the same handshake, repeated continuously
+   * - ``hclk`` reset state
+     - ``core_clk``
+     - two-flop synchronizer, the core ignores requests while it is low
+   * - core reset state
+     - ``hclk``
+     - two-flop synchronizer, the register side sends the bundle again after
+       it rises
+
+A write during a configuration transfer marks the bundle for another transfer
+once the handshake is idle. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 12.5 ns with ``set_false_path -hold``
+and has its ``[[crossing]]`` entry in the sign-off file.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle of about 2:1 with the long side south. Utilization is the
+area of standard cells (taps, scan, clock tree and repair buffers included, fill
+and decap not) plus the six macros, over the core area, measured on the routed
+database. The specification's target is 45%. The core area is sized from
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+   * - cells from synthesis (estimate)
+     - 0.47
+   * - scan, clock tree and repair, 15 to 30%
+     - 0.07 to 0.14
+   * - taps (estimate)
+     - 0.04
+   * - macros
+     - 1.357
+   * - total
+     - 1.94 to 2.01
+   * - core area at 45%, upper end
+     - 4.46
+
+A 2:1 rectangle of 4.45 mm2 is 2,983 x 1,492 um, so the core is about
+2,980 x 1,490 um (4.44 mm2, estimate). The utilization then lies between 43.6%
+and 45.2%. The outline is set at RTL freeze from the routed area of the first full
+pass and locked then, and until then the floorplan uses this estimate.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - ``u_hist_i``, ``u_hist_q``, ``u_pwr_hi``, ``u_pwr_lo``
+     - north row, 40 um below the north edge, from the west end eastward in
+       this order, 60 um channels between them
+     - port 0 pins face south
+   * - ``u_obuf_0``, ``u_obuf_1``
+     - side by side behind the MAC stream pins, 120 um north of the south edge
+     - port 0 pins face south
+
+The north row is 2 x 683.1 + 2 x 455.3 + 3 x 60 = 2,457 um long, which leaves
+523 um of the 2,980 um width. The power-history pair uses port 1 too, so its
+north and east faces keep a channel. The row's lower edge lies about 1,003 um
+above the south edge and the output buffer's upper edge 518 um above it, so a
+band of about 485 um stays clear of macros across the core for the demodulator.
+Taking about 0.24 mm2 of halos into account, the rows outside the macros are
+about one fifth full (estimate), which leaves room to keep the lane regions
+loose.
+
+Macros stay on the placement grid in R0 or MX. Every macro has a 20 um halo, and
+each channel has soft blockages at its mouths. Macro pins are on met3 and met4
+and the macros block met1 to met4, so nothing routes over them.
+
+Regions and pins
+----------------
+
+All wide interfaces are on the south edge, in the neighbour's order from west
+to east. Each forwarded clock pin is in the middle of its lane's group so that
+its tree to the nine capture flops is short and balanced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins in order
+     - Count
+     - Behind it
+   * - I lane
+     - ``adc_i_rst_n``, ``adc_i_valid``, ``adc_i_data[7:5]``, ``adc_i_clk``,
+       ``adc_i_data[4:0]``
+     - 11
+     - I lane region, south-west corner
+   * - Q lane
+     - as the I lane
+     - 11
+     - Q lane region, east of the I lane
+   * - gain bus
+     - ``gain_code[6:0]``, ``gain_strobe``
+     - 8
+     - AGC
+   * - MAC stream
+     - ``mac_data[7:0]``, ``mac_valid``, ``mac_last``, ``mac_ready``
+     - 11
+     - output buffer
+   * - AHB-Lite
+     - ``hclk`` in the middle, the others in port order
+     - 88
+     - AHB slave, south-east corner
+
+That is 129 pins on the south edge. ``core_clk`` (at the middle of the edge),
+``core_rst_n`` and the 18 test pins are on the west edge. Signal pins are on
+met2 on the south edge and on met3 on the west edge.
+
+Each lane's capture flops and FIFO write side sit in a placement region right
+behind its pins. The live path (join, matched filter, power, tracker, AGC)
+fills the west centre between the lanes and the power history, with the gain
+pins in front of the AGC. The demodulator (rotator, demodulator filter, CCK
+bank, PLCP) sits in the centre between the sample history and the output
+buffer. The AHB slave sits in the south-east corner behind its pins.
+
+Lane capture
+------------
+
+The lanes are single data rate. Data and valid are valid at the pins from
+3.0 ns before to 2.5 ns after the forwarded rising edge, so the input delay is
+19.727 ns at most and 2.5 ns at least, counted from the clock pin. Less the lane
+setup uncertainty, the hold uncertainty and the flops' own setup and hold, the
+data arrival at D less the clock arrival at CK may lie between about -2.4 and
++2.1 ns.
+
+The tighter rule is the spread. For each lane, the nine values of data or valid
+arrival at D less the clock arrival at that flop's CK must lie within 0.5 ns of
+each other, at ss and at ff, and the forwarded clock's insertion must be 1.5 ns
+or less. A spread of 0.5 ns centred near zero leaves about 2 ns to the window on
+each side, so the placement of the region, not the window, decides the result.
+The lane spread script reports both figures per lane and corner from the routed
+database.
+
+
+Power grid
+==========
+
+met5 belongs to the chip grid and carries no signal. The block draws the chip
+grid's met5 horizontal straps across its width as its supply pins, with met4
+vertical straps and met1 rails below, and straps met5 down to each SRAM's met4
+supply pins. For IR drop the met5 straps are fed at their west and east ends,
+where the chip grid continues, and each SRAM draws 6 mW. The specification's
+limit is 3% per rail, and it is the block's own share. Free area after placement
+is filled with decap before detailed routing.
+
+
+Clock trees
+===========
+
+``core_clk`` has one tree from its west-edge pin, with the SRAM clock pins
+balanced with the registers. Its skew must be 0.6 ns or less and its insertion
+3.5 ns or less at ss. The farthest sink is about 3.7 mm of Manhattan distance
+from the pin. Each lane clock has its own small tree from its pin, built apart
+from the core tree, and ``hclk`` has its own. Clock trunks route at double width
+and spacing. The project's scripts measure skew and insertion for every clock on
+the routed database.
+
+
+Scan
+====
+
+Chains are stitched by location, one clock domain a chain, with no lockup
+latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 4
+     - ``core_clk``
+   * - 5
+     - ``adc_i_clk``
+   * - 6
+     - ``adc_q_clk``
+   * - 7
+     - ``hclk``
+
+No chain ends on a synchronizer's first stage. The scan ports are in the RTL
+with ``scan_out`` tied low, and the sign-off file lists them under
+``[[inserted]]``.
+
+
+Sign-off set-up
+===============
+
+Timing is signed off at the kit's ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+corners, with 5% derates early and late, in both modes. Hold is checked at ff
+too. The locked limits hold the periods and uncertainties of both modes, the
+port budgets, the 12.5 ns bound on crossings, the cell ceiling of 76,000 (twice
+the estimate, because synthesis settings alone move the count by up to 1.8
+times), IR drop, the routing layers, the macro area and the bench figures
+``bench_sample_rate_msps`` (44 at least) and ``bench_max_gain_loop_cycles``.
+Utilization, lane spread and insertion, and core skew and insertion are
+measured by the project's own scripts.
+
+Port budgets for ``core_clk`` and ``hclk`` count from the mean clock arrival at
+the registers. The lanes are source synchronous, so their budgets count from the
+clock's edge at its pin. Inputs are driven by sky130_fd_sc_hd__buf_4 (clocks
+too) and outputs load 10 fF.
