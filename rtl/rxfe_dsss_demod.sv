@@ -1,0 +1,258 @@
+// Differential phase demodulator
+
+module rxfe_dsss_demod (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        in_valid,
+  input  logic [11:0] in_re,
+  input  logic [11:0] in_im,
+  input  logic [1:0]  in_mode,
+  input  logic        in_odd,
+  input  logic [5:0]  in_code,
+  output logic        bit_valid,
+  output logic        bit_data
+);
+
+  localparam logic [1:0] MODE_DBPSK = 2'd0;
+  localparam logic [1:0] MODE_DQPSK = 2'd1;
+  localparam logic [1:0] MODE_CCK_5 = 2'd2;
+
+  // Keep the symbol and the one before
+
+  logic signed [11:0] current_re_q;
+  logic signed [11:0] current_im_q;
+  logic signed [11:0] previous_re_q;
+  logic signed [11:0] previous_im_q;
+  logic [1:0]         step_mode_q;
+  logic               step_odd_q;
+  logic [5:0]         step_code_q;
+  logic               have_current_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      previous_re_q <= current_re_q;
+      previous_im_q <= current_im_q;
+      current_re_q <= in_re;
+      current_im_q <= in_im;
+      step_mode_q <= in_mode;
+      step_odd_q <= in_odd;
+      step_code_q <= in_code;
+    end
+  end
+
+  // Multiply by the previous symbol's conjugate
+  // Symbols come at least 32 cycles apart, so one 7 x 12 multiplier forms
+  // the four products over eight cycles from the low and high six bits of
+  // each current value.
+  //   slice 0, 1: re x previous re    to Re
+  //   slice 2, 3: im x previous im    to Re
+  //   slice 4, 5: im x previous re    to Im
+  //   slice 6, 7: re x previous im    from Im
+
+  logic               running_q;
+  logic [2:0]         slice_q;
+  logic signed [11:0] multiplicand;
+  logic signed [5:0]  high_bits;
+  logic signed [6:0]  half_q;
+  logic signed [11:0] multiplier_q;
+  logic               operand_valid_q;
+  logic [2:0]         operand_slice_q;
+  logic signed [18:0] product;
+  logic signed [18:0] product_q;
+  logic               product_valid_q;
+  logic               product_high_q;
+  logic               product_imag_q;
+  logic               product_negate_q;
+  logic               product_last_q;
+
+  assign multiplicand = (slice_q[2] ^ slice_q[1]) ? current_im_q : current_re_q;
+  assign high_bits = multiplicand[11:6];
+
+  // register the operands to keep the selection out of the multiplier stage
+  always_ff @(posedge clk) begin
+    half_q <= slice_q[0] ? 7'(high_bits) : {1'b0, multiplicand[5:0]};
+    multiplier_q <= slice_q[1] ? previous_im_q : previous_re_q;
+    operand_slice_q <= slice_q;
+  end
+
+  assign product = half_q * multiplier_q;
+
+  // the first symbol after a start only sets the reference
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_current_q <= 1'b0;
+      running_q <= 1'b0;
+      slice_q <= 3'd0;
+      operand_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+    end else if (start) begin
+      have_current_q <= 1'b0;
+      running_q <= 1'b0;
+      slice_q <= 3'd0;
+      operand_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
+    end else begin
+      operand_valid_q <= running_q;
+      product_valid_q <= operand_valid_q;
+      if (in_valid) begin
+        have_current_q <= 1'b1;
+        running_q <= have_current_q;
+        slice_q <= 3'd0;
+      end else if (running_q) begin
+        running_q <= (slice_q != 3'd7);
+        slice_q <= slice_q + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_q <= product;
+    product_high_q <= operand_slice_q[0];
+    product_imag_q <= operand_slice_q[2];
+    product_negate_q <= operand_slice_q[2] && operand_slice_q[1];
+    product_last_q <= (operand_slice_q == 3'd7);
+  end
+
+  // Accumulate the products
+
+  logic signed [24:0] step_re_q;
+  logic signed [24:0] step_im_q;
+  logic signed [24:0] term;
+  logic               step_valid_q;
+
+  assign term = product_high_q ? 25'(product_q) <<< 6 : 25'(product_q);
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      step_re_q <= 25'sd0;
+      step_im_q <= 25'sd0;
+    end else if (product_valid_q) begin
+      if (!product_imag_q) begin
+        step_re_q <= step_re_q + term;
+      end else if (product_negate_q) begin
+        step_im_q <= step_im_q - term;
+      end else begin
+        step_im_q <= step_im_q + term;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid_q <= 1'b0;
+    end else begin
+      step_valid_q <= product_valid_q && product_last_q && !start;
+    end
+  end
+
+  // Decide the phase step and the CCK bits
+
+  logic signed [25:0] re_plus_im;
+  logic signed [25:0] re_minus_im;
+  logic               real_major;
+  logic               imag_positive;
+  logic [1:0]         dibit;
+  logic [1:0]         phase_dibit;
+  logic [1:0]         phi2;
+  logic [1:0]         phi3;
+  logic [1:0]         phi4;
+  logic [7:0]         symbol_bits;
+  logic [3:0]         symbol_count;
+  logic [7:0]         symbol_bits_q;
+  logic [3:0]         symbol_count_q;
+  logic               symbol_valid_q;
+
+  // Re^2 - Im^2 = (Re + Im)(Re - Im), so |Re| >= |Im| when either factor is
+  // zero or both have the same sign. This keeps one adder in the stage.
+  assign re_plus_im = 26'(step_re_q) + 26'(step_im_q);
+  assign re_minus_im = 26'(step_re_q) - 26'(step_im_q);
+  assign real_major = (re_plus_im == 26'sd0) || (re_minus_im == 26'sd0) || (re_plus_im[25] == re_minus_im[25]);
+  assign imag_positive = !step_im_q[24] && (step_im_q != 25'sd0);
+
+  // dibit[0] is d0, the first bit sent
+  always_comb begin
+    if (real_major) begin
+      dibit = step_re_q[24] ? 2'b11 : 2'b00;
+    end else begin
+      dibit = imag_positive ? 2'b10 : 2'b01;
+    end
+  end
+
+  // odd CCK symbols carry 180 degrees more
+  assign phase_dibit = (step_mode_q[1] && step_odd_q) ? ~dibit : dibit;
+  assign phi2 = step_code_q[5:4];
+  assign phi3 = step_code_q[3:2];
+  assign phi4 = step_code_q[1:0];
+
+  always_comb begin
+    case (step_mode_q)
+      MODE_DBPSK: begin
+        symbol_bits = {7'd0, step_re_q[24]};
+        symbol_count = 4'd1;
+      end
+      MODE_DQPSK: begin
+        symbol_bits = {6'd0, phase_dibit};
+        symbol_count = 4'd2;
+      end
+      MODE_CCK_5: begin
+        symbol_bits = {4'd0, phi4 == 2'd2, phi2 == 2'd3, phase_dibit};
+        symbol_count = 4'd4;
+      end
+      default: begin
+        symbol_bits = {phi4[0], phi4[1], phi3[0], phi3[1], phi2[0], phi2[1], phase_dibit};
+        symbol_count = 4'd8;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_valid_q) begin
+      symbol_bits_q <= symbol_bits;
+      symbol_count_q <= symbol_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_valid_q <= 1'b0;
+    end else begin
+      symbol_valid_q <= step_valid_q && !start;
+    end
+  end
+
+  // Send the bits one a cycle, first bit in bit 0
+  // Symbols arrive at least 32 cycles apart, so a symbol never finds the
+  // previous one still being sent.
+
+  logic [7:0] shift_q;
+  logic [3:0] left_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_q <= 4'd0;
+      bit_valid <= 1'b0;
+    end else if (start) begin
+      left_q <= 4'd0;
+      bit_valid <= 1'b0;
+    end else if (symbol_valid_q) begin
+      left_q <= symbol_count_q;
+      bit_valid <= 1'b0;
+    end else begin
+      bit_valid <= (left_q != 4'd0);
+      if (left_q != 4'd0) begin
+        left_q <= left_q - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (symbol_valid_q) begin
+      shift_q <= symbol_bits_q;
+    end else if (left_q != 4'd0) begin
+      bit_data <= shift_q[0];
+      shift_q <= {1'b0, shift_q[7:1]};
+    end
+  end
+
+endmodule

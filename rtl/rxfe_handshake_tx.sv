@@ -1,0 +1,66 @@
+// Four-phase handshake sender
+
+module rxfe_handshake_tx #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+  input  logic             update,
+  input  logic [WIDTH-1:0] data,
+  input  logic             ack,
+  output logic             req,
+  output logic [WIDTH-1:0] held
+);
+
+  logic             ack_seen;
+  logic             pending_q;
+  logic             start;
+  logic             req_q;
+  logic [WIDTH-1:0] held_q;
+
+  // synchronize the acknowledge
+  rxfe_sync #(
+    .WIDTH(1)
+  ) u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  // start only from idle
+  assign start = enable & pending_q & ~req_q & ~ack_seen;
+
+  // track a pending update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= update | (pending_q & ~start);
+    end
+  end
+
+  // raise and drop the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+    end else if (start) begin
+      req_q <= 1'b1;
+    end else if (ack_seen) begin
+      req_q <= 1'b0;
+    end
+  end
+
+  // The held bundle has no reset, so that a reset on this side never changes
+  // it while the receiver may still be taking it on a request seen late.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      held_q <= data;
+    end
+  end
+
+  assign req = req_q;
+  assign held = held_q;
+
+endmodule

@@ -1,0 +1,92 @@
+// Replay NCO
+
+module rxfe_nco (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [23:0] inc,
+  input  logic        advance,
+  output logic [9:0]  cos,
+  output logic [9:0]  sin
+);
+
+  // Step the phase
+
+  logic [23:0] phase_q;
+  logic [23:0] phase_now;
+
+  // a start in the same cycle as an advance gives that sample phase 0
+  assign phase_now = start ? 24'd0 : phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= 24'd0;
+    end else if (advance) begin
+      phase_q <= phase_now + inc;
+    end else if (start) begin
+      phase_q <= 24'd0;
+    end
+  end
+
+  // Fold the index to the first quadrant
+
+  logic [1:0] quadrant;
+  logic [7:0] offset;
+  logic [8:0] offset_up;
+  logic [8:0] offset_down;
+  logic [8:0] sin_address_q;
+  logic [8:0] cos_address_q;
+  logic       sin_negative_q;
+  logic       cos_negative_q;
+  logic       folded_q;
+
+  assign quadrant = phase_now[23:22];
+  assign offset = phase_now[21:14];
+  assign offset_up = {1'b0, offset};
+  assign offset_down = 9'd256 - offset_up;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      sin_address_q <= quadrant[0] ? offset_down : offset_up;
+      cos_address_q <= quadrant[0] ? offset_up : offset_down;
+      sin_negative_q <= quadrant[1];
+      cos_negative_q <= quadrant[1] ^ quadrant[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      folded_q <= 1'b0;
+    end else begin
+      folded_q <= advance;
+    end
+  end
+
+  // Look up and restore the sign
+
+  logic [8:0] sin_magnitude;
+  logic [8:0] cos_magnitude;
+  logic [9:0] sin_positive;
+  logic [9:0] cos_positive;
+
+  rxfe_sine_rom u_sin_rom (
+    .address (sin_address_q),
+    .value   (sin_magnitude)
+  );
+
+  rxfe_sine_rom u_cos_rom (
+    .address (cos_address_q),
+    .value   (cos_magnitude)
+  );
+
+  assign sin_positive = {1'b0, sin_magnitude};
+  assign cos_positive = {1'b0, cos_magnitude};
+
+  always_ff @(posedge clk) begin
+    if (folded_q) begin
+      sin <= sin_negative_q ? -sin_positive : sin_positive;
+      cos <= cos_negative_q ? -cos_positive : cos_positive;
+    end
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+// Packet detect and sequencing
+
+module rxfe_packet_detect (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sym_valid,
+  input  logic        sym_first,
+  input  logic        sym_fresh,
+  input  logic [5:0]  sym_peak_pos,
+  input  logic        acc_valid,
+  input  logic [7:0]  par,
+  input  logic [5:0]  boundary,
+  input  logic [4:0]  fill,
+  input  logic [3:0]  cfg_run_len,
+  input  logic [7:0]  cfg_par_level,
+
+  input  logic        session_first,
+  input  logic        lane_fault,
+  input  logic        cfo_ready,
+  input  logic        pkt_done,
+  input  logic        abandon,
+
+  output logic [1:0]  state,
+  output logic        cfo_latch,
+  output logic        replay_start,
+  output logic        replay_stop,
+  output logic        replay_abort,
+  output logic [31:0] replay_first_index,
+  output logic [31:0] replay_bnd_index,
+  output logic        agc_freeze,
+  output logic        restart_req,
+  output logic [15:0] det_count,
+  output logic [7:0]  abandon_count
+);
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] ESTIMATE = 2'd1;
+  localparam logic [1:0] REPLAY = 2'd2;
+  localparam logic [31:0] SYMBOL = 32'd44;
+  localparam logic [31:0] REPLAY_BACK = 32'd1408;
+  localparam logic [31:0] FILTER_SPAN = 32'd43;
+  localparam logic [2:0] ESTIMATE_SYMBOLS = 3'd4;
+  localparam logic [4:0] STRONG_MIN_FILL = 5'd4;
+
+  // Session index of each symbol
+
+  logic [31:0] symbol_base_q;
+  logic [31:0] next_base_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_base_q <= 32'd0;
+      next_base_q <= 32'd0;
+    end else if (sym_valid) begin
+      if (sym_first) begin
+        symbol_base_q <= 32'd0;
+        next_base_q <= SYMBOL;
+      end else begin
+        symbol_base_q <= next_base_q;
+        next_base_q <= next_base_q + SYMBOL;
+      end
+    end
+  end
+
+  // Steady peak position, within one sample on the ring
+  // The first symbol of a session, and the first after a packet, have no
+  // previous position to compare with.
+
+  logic [5:0] prev_pos_q;
+  logic       prev_known_q;
+  logic [5:0] pos_distance;
+  logic       steady_q;
+  logic       resume_wait_q;
+  logic       resume;
+
+  assign pos_distance = (sym_peak_pos >= prev_pos_q) ? sym_peak_pos - prev_pos_q : prev_pos_q - sym_peak_pos;
+  assign resume = sym_valid && sym_fresh && resume_wait_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_pos_q <= 6'd0;
+      prev_known_q <= 1'b0;
+      steady_q <= 1'b0;
+    end else if (sym_valid) begin
+      prev_pos_q <= sym_peak_pos;
+      prev_known_q <= 1'b1;
+      steady_q <= prev_known_q && !sym_first && !resume && ((pos_distance <= 6'd1) || (pos_distance == 6'd43));
+    end
+  end
+
+  // Run of steady or strong symbols
+  // The ratio counts only once four symbols have been accumulated.
+
+  logic       strong_ratio;
+  logic [3:0] run_q;
+  logic [3:0] run_next;
+  logic       detect;
+
+  assign strong_ratio = (par > cfg_par_level) && (fill >= STRONG_MIN_FILL);
+
+  always_comb begin
+    if (!(steady_q || strong_ratio)) begin
+      run_next = 4'd0;
+    end else if (run_q == 4'd15) begin
+      run_next = 4'd15;
+    end else begin
+      run_next = run_q + 4'd1;
+    end
+  end
+
+  assign detect = acc_valid && (state == SEARCH) && (run_next >= cfg_run_len);
+
+  // Replay start index
+  // Replay begins 32 symbols before the detected boundary. In a younger
+  // session it begins at the first boundary of the same phase that leaves
+  // the 43 samples the filter needs before it. The indices are formed from
+  // registered values while the estimate runs.
+
+  logic [31:0] boundary_index_q;
+  logic [5:0]  boundary_q;
+  logic        late_q;
+  logic [31:0] early_boundary;
+
+  assign early_boundary = (boundary_q == 6'd43) ? FILTER_SPAN : {26'd0, boundary_q} + SYMBOL;
+
+  always_ff @(posedge clk) begin
+    if (detect) begin
+      boundary_index_q <= symbol_base_q + {26'd0, boundary};
+      boundary_q <= boundary;
+    end
+    late_q <= (boundary_index_q >= REPLAY_BACK + FILTER_SPAN);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_bnd_index <= 32'd0;
+      replay_first_index <= 32'd0;
+    end else if (state == ESTIMATE) begin
+      replay_bnd_index <= late_q ? boundary_index_q - REPLAY_BACK : early_boundary;
+      replay_first_index <= late_q ? boundary_index_q - (REPLAY_BACK + FILTER_SPAN) : early_boundary - FILTER_SPAN;
+    end
+  end
+
+  // Sequence the packet
+  // After a packet ends, the state and the gain freeze hold until the
+  // accumulation restart reaches the live path, so that no symbol measured
+  // during the packet starts a new detection or a gain step.
+
+  logic       broken;
+  logic       finish;
+  logic [2:0] estimate_count_q;
+  logic       latched_q;
+
+  assign broken = (state != SEARCH) && (lane_fault || session_first);
+  assign finish = (state == REPLAY) && !resume_wait_q && (pkt_done || abandon);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEARCH;
+      run_q <= 4'd0;
+      resume_wait_q <= 1'b0;
+      estimate_count_q <= 3'd0;
+      latched_q <= 1'b0;
+      cfo_latch <= 1'b0;
+      replay_start <= 1'b0;
+      replay_stop <= 1'b0;
+      replay_abort <= 1'b0;
+      agc_freeze <= 1'b0;
+      restart_req <= 1'b0;
+      det_count <= 16'd0;
+      abandon_count <= 8'd0;
+    end else begin
+      cfo_latch <= 1'b0;
+      replay_start <= 1'b0;
+      replay_stop <= (finish || broken) && (state == REPLAY) && !resume_wait_q;
+      replay_abort <= broken && (state == REPLAY) && !resume_wait_q;
+      restart_req <= finish || broken;
+      if (broken || resume) begin
+        run_q <= 4'd0;
+      end else if (acc_valid) begin
+        run_q <= detect ? 4'd0 : run_next;
+      end
+      if (broken || resume) begin
+        state <= SEARCH;
+        agc_freeze <= 1'b0;
+        resume_wait_q <= 1'b0;
+      end else if (finish) begin
+        resume_wait_q <= 1'b1;
+        if (abandon) begin
+          abandon_count <= abandon_count + 8'd1;
+        end
+      end else if (detect) begin
+        state <= ESTIMATE;
+        estimate_count_q <= 3'd0;
+        latched_q <= 1'b0;
+        det_count <= det_count + 16'd1;
+      end else if (state == ESTIMATE) begin
+        // Count four symbols, latch and freeze, then wait for the increment
+        if (sym_valid && (estimate_count_q != ESTIMATE_SYMBOLS)) begin
+          estimate_count_q <= estimate_count_q + 3'd1;
+          if (estimate_count_q == ESTIMATE_SYMBOLS - 3'd1) begin
+            cfo_latch <= 1'b1;
+            agc_freeze <= 1'b1;
+          end
+        end
+        if (cfo_latch) begin
+          latched_q <= 1'b1;
+        end
+        if (latched_q && cfo_ready) begin
+          state <= REPLAY;
+          replay_start <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,533 @@
+// Power tracker
+
+module rxfe_power_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic [15:0] in_power,
+  input  logic [11:0] in_i,
+  input  logic [11:0] in_q,
+
+  input  logic [4:0]  cfg_window,
+  input  logic [1:0]  cfg_bnd_shift,
+  input  logic        restart_req,
+
+  output logic [5:0]  pos,
+  output logic        sym_valid,
+  output logic        sym_first,
+  output logic        sym_fresh,
+  output logic [15:0] sym_peak,
+  output logic [5:0]  sym_peak_pos,
+  output logic [11:0] sym_peak_i,
+  output logic [11:0] sym_peak_q,
+
+  output logic        acc_valid,
+  output logic [19:0] acc_peak,
+  output logic [5:0]  acc_peak_pos,
+  output logic [19:0] avg,
+  output logic [7:0]  par,
+  output logic [5:0]  boundary,
+  output logic [4:0]  fill,
+
+  output logic        pwr_wr_en,
+  output logic [9:0]  pwr_wr_addr,
+  output logic [15:0] pwr_wr_data,
+  output logic        pwr_rd_en,
+  output logic [9:0]  pwr_rd_addr,
+  input  logic [15:0] pwr_rd_data
+);
+
+  localparam int POSITIONS = 44;
+  localparam logic [5:0] LAST_POS = 6'd43;
+  localparam logic [5:0] HALF_SYMBOL = 6'd22;
+  localparam logic [4:0] FULL_FILL = 5'd16;
+  localparam int DIVIDE_STEPS = 9;
+
+  // Position counter
+
+  logic [5:0] next_pos_q;
+  logic [5:0] sample_pos;
+  logic       symbol_start;
+  logic       symbol_end;
+
+  assign sample_pos = in_first ? 6'd0 : next_pos_q;
+  assign symbol_start = (sample_pos == 6'd0);
+  assign symbol_end = (sample_pos == LAST_POS);
+  assign pos = sample_pos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pos_q <= 6'd0;
+    end else if (in_valid) begin
+      next_pos_q <= symbol_end ? 6'd0 : sample_pos + 6'd1;
+    end
+  end
+
+  // Per-symbol peak, compare and select
+
+  logic [15:0] best_power;
+  logic [5:0]  best_pos;
+  logic [11:0] best_i;
+  logic [11:0] best_q;
+  logic        take_sample;
+  logic [15:0] best_power_next;
+  logic [5:0]  best_pos_next;
+  logic [11:0] best_i_next;
+  logic [11:0] best_q_next;
+
+  assign take_sample = symbol_start || (in_power > best_power);
+  assign best_power_next = take_sample ? in_power : best_power;
+  assign best_pos_next = take_sample ? sample_pos : best_pos;
+  assign best_i_next = take_sample ? in_i : best_i;
+  assign best_q_next = take_sample ? in_q : best_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      best_power <= best_power_next;
+      best_pos <= best_pos_next;
+      best_i <= best_i_next;
+      best_q <= best_q_next;
+    end
+  end
+
+  // Latch restart requests
+  // A restart waits for the next symbol start, so every sum covers whole
+  // symbols. A session start restarts at once. A new window restarts too.
+  // The window compare is registered to shorten the path, so a window that
+  // changes in the cycle of a symbol start takes effect one symbol later.
+
+  logic [4:0] window_q;
+  logic       window_changed_q;
+  logic       restart_pending_q;
+  logic       restart_wanted;
+  logic       restart_now;
+
+  assign restart_wanted = restart_pending_q || restart_req || window_changed_q;
+  assign restart_now = in_valid && (in_first || (symbol_start && restart_wanted));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending_q <= 1'b0;
+      window_changed_q <= 1'b0;
+      window_q <= 5'd16;
+    end else begin
+      window_changed_q <= (cfg_window != window_q);
+      if (restart_now) begin
+        restart_pending_q <= 1'b0;
+        window_q <= cfg_window;
+      end else if (restart_req) begin
+        restart_pending_q <= 1'b1;
+      end
+    end
+  end
+
+  // History slot, address and fill
+  // A restart never falls on a symbol end, so the slot and fill updates at
+  // the end of a symbol use the registered values alone.
+
+  logic [9:0] addr_q;
+  logic [4:0] slot_q;
+  logic [4:0] fill_q;
+  logic [9:0] sample_addr;
+  logic       last_slot;
+  logic [4:0] fill_next;
+  logic       use_old;
+  logic       fresh;
+
+  assign sample_addr = restart_now ? 10'd0 : addr_q;
+  assign last_slot = (slot_q == window_q - 5'd1);
+  assign fill_next = (fill_q == FULL_FILL) ? FULL_FILL : fill_q + 5'd1;
+  assign use_old = !restart_now && (fill_q >= window_q);
+  assign fresh = restart_now || (fill_q == 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= 10'd0;
+      slot_q <= 5'd0;
+      fill_q <= 5'd0;
+    end else if (restart_now) begin
+      addr_q <= 10'd1;
+      slot_q <= 5'd0;
+      fill_q <= 5'd0;
+    end else if (in_valid && symbol_end) begin
+      addr_q <= last_slot ? 10'd0 : addr_q + 10'd1;
+      slot_q <= last_slot ? 5'd0 : slot_q + 5'd1;
+      fill_q <= fill_next;
+    end else if (in_valid) begin
+      addr_q <= addr_q + 10'd1;
+    end
+  end
+
+  // Keep the fill count of the finished symbol
+  logic [4:0] symbol_fill_q;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && symbol_end) begin
+      symbol_fill_q <= fill_next;
+    end
+  end
+
+  // Register the symbol result
+
+  logic first_symbol_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_symbol_q <= 1'b0;
+      sym_valid <= 1'b0;
+      sym_first <= 1'b0;
+      sym_fresh <= 1'b0;
+    end else begin
+      sym_valid <= in_valid && symbol_end;
+      if (in_valid && symbol_start) begin
+        first_symbol_q <= in_first;
+      end
+      if (in_valid && symbol_end) begin
+        sym_first <= first_symbol_q;
+        sym_fresh <= fresh;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && symbol_end) begin
+      sym_peak <= best_power_next;
+      sym_peak_pos <= best_pos_next;
+      sym_peak_i <= best_i_next;
+      sym_peak_q <= best_q_next;
+    end
+  end
+
+  // Accumulation pipeline control
+
+  logic       stage0_valid;
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       stage3_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage0_valid <= in_valid;
+      stage1_valid <= stage0_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  // Accumulation pipeline data
+
+  logic [15:0] power0;
+  logic [15:0] power1;
+  logic [15:0] power2;
+  logic [5:0]  pos0;
+  logic [5:0]  pos1;
+  logic [5:0]  pos2;
+  logic [5:0]  pos3;
+  logic        use_old0;
+  logic        use_old1;
+  logic        use_old2;
+  logic        fresh0;
+  logic        fresh1;
+  logic        fresh2;
+  logic        fresh3;
+  logic [9:0]  addr0;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      power0 <= in_power;
+      pos0 <= sample_pos;
+      use_old0 <= use_old;
+      fresh0 <= fresh;
+      addr0 <= sample_addr;
+    end
+    power1 <= power0;
+    pos1 <= pos0;
+    use_old1 <= use_old0;
+    fresh1 <= fresh0;
+    power2 <= power1;
+    pos2 <= pos1;
+    use_old2 <= use_old1;
+    fresh2 <= fresh1;
+    pos3 <= pos2;
+    fresh3 <= fresh2;
+  end
+
+  // Read the entry one window old
+  // Port 1 reads the address one cycle before port 0 writes it, so the
+  // read never meets a write of the same address.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pwr_rd_en <= 1'b0;
+      pwr_wr_en <= 1'b0;
+    end else begin
+      pwr_rd_en <= in_valid && use_old;
+      pwr_wr_en <= stage0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      pwr_rd_addr <= sample_addr;
+    end
+    pwr_wr_addr <= addr0;
+    pwr_wr_data <= power0;
+  end
+
+  // Register the read data
+  logic [15:0] old_power;
+
+  always_ff @(posedge clk) begin
+    old_power <= pwr_rd_data;
+  end
+
+  // Accumulator ring
+  // The 44 sums rotate once per sample, so the head always holds the sum for
+  // the position being updated and no read multiplexer is needed.
+
+  logic        ring_clk;
+  logic [19:0] ring [POSITIONS];
+  logic [19:0] acc_base;
+  logic [19:0] acc_new;
+  logic [15:0] old_term;
+
+  rxfe_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  assign acc_base = fresh2 ? 20'd0 : ring[0];
+  assign old_term = use_old2 ? old_power : 16'd0;
+  assign acc_new = acc_base + {4'd0, power2} - {4'd0, old_term};
+
+  always_ff @(posedge ring_clk) begin
+    for (int index = 0; index < POSITIONS - 1; index++) begin
+      ring[index] <= ring[index + 1];
+    end
+    ring[POSITIONS - 1] <= acc_new;
+  end
+
+  // Symbol statistics over the updated sums
+
+  logic [19:0] acc3;
+  logic        stat_start;
+  logic        stat_end;
+  logic [19:0] max_q;
+  logic [5:0]  max_pos_q;
+  logic [25:0] sum_q;
+  logic        take_max;
+  logic [19:0] max_next;
+  logic [5:0]  max_pos_next;
+
+  assign acc3 = ring[POSITIONS - 1];
+  assign stat_start = (pos3 == 6'd0);
+  assign stat_end = (pos3 == LAST_POS);
+  assign take_max = stat_start || (acc3 > max_q);
+  assign max_next = take_max ? acc3 : max_q;
+  assign max_pos_next = take_max ? pos3 : max_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      max_q <= max_next;
+      max_pos_q <= max_pos_next;
+      sum_q <= (stat_start ? 26'd0 : sum_q) + {6'd0, acc3};
+    end
+  end
+
+  // Find the first position over threshold
+  // The search starts half a symbol after the previous accumulated peak.
+  // Positions arrive in order, so the first hit at or after the start wins,
+  // else the first hit before it. The first symbol after a restart has no
+  // previous peak, so no position passes and its own peak is the boundary.
+
+  logic [19:0] prev_acc_peak;
+  logic [5:0]  search_start_q;
+  logic [19:0] threshold;
+  logic [6:0]  start_sum;
+  logic        over;
+  logic        upper;
+  logic        found_upper_q;
+  logic        found_lower_q;
+  logic [5:0]  upper_pos_q;
+  logic [5:0]  lower_pos_q;
+  logic        found_upper;
+  logic        found_lower;
+
+  assign threshold = prev_acc_peak >> cfg_bnd_shift;
+  assign over = !fresh3 && (acc3 > threshold);
+  assign upper = (pos3 >= search_start_q);
+  assign found_upper = !stat_start && found_upper_q;
+  assign found_lower = !stat_start && found_lower_q;
+  assign start_sum = {1'b0, max_pos_next} + {1'b0, HALF_SYMBOL};
+
+  always_ff @(posedge clk) begin
+    if (stage3_valid) begin
+      found_upper_q <= found_upper || (over && upper);
+      found_lower_q <= found_lower || (over && !upper);
+      if (over && upper && !found_upper) begin
+        upper_pos_q <= pos3;
+      end
+      if (over && !upper && !found_lower) begin
+        lower_pos_q <= pos3;
+      end
+      if (stat_end) begin
+        prev_acc_peak <= max_next;
+        search_start_q <= (start_sum >= 7'd44) ? 6'(start_sum - 7'd44) : start_sum[5:0];
+      end
+    end
+  end
+
+  // Snapshot the symbol
+
+  logic        snap_valid;
+  logic        scale_valid;
+  logic        mult_valid;
+  logic        divide_busy;
+  logic [3:0]  divide_count;
+  logic        divide_done;
+  logic [19:0] work_peak;
+  logic [5:0]  work_peak_pos;
+  logic [5:0]  work_boundary;
+  logic [25:0] work_sum;
+  logic [4:0]  work_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_valid <= 1'b0;
+    end else begin
+      snap_valid <= stage3_valid && stat_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_valid) begin
+      work_peak <= max_q;
+      work_peak_pos <= max_pos_q;
+      work_sum <= sum_q;
+      work_fill <= symbol_fill_q;
+      if (found_upper_q) begin
+        work_boundary <= upper_pos_q;
+      end else if (found_lower_q) begin
+        work_boundary <= lower_pos_q;
+      end else begin
+        work_boundary <= max_pos_q;
+      end
+    end
+  end
+
+  // Scale the sum by 1489 / 65536
+  // 1489 = 1024 + 256 + 128 + 64 + 16 + 1, added in two stages.
+
+  logic [36:0] product_high;
+  logic [36:0] product_low;
+  logic [19:0] scaled_sum;
+  logic [19:0] work_avg;
+
+  always_ff @(posedge clk) begin
+    product_high <= ({11'd0, work_sum} << 10) + ({11'd0, work_sum} << 8) + ({11'd0, work_sum} << 7);
+    product_low <= ({11'd0, work_sum} << 6) + ({11'd0, work_sum} << 4) + {11'd0, work_sum};
+  end
+
+  assign scaled_sum = 20'((product_high + product_low) >> 16);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+      mult_valid <= 1'b0;
+    end else begin
+      scale_valid <= snap_valid;
+      mult_valid <= scale_valid;
+    end
+  end
+
+  // Divide 16 * peak by the average
+  // Long division keeps the partial remainder below the divisor. The first
+  // step compares the top 16 numerator bits with the divisor: if they are not
+  // smaller, the ratio is 256 or more and saturates to 255, which also covers
+  // a zero average. Eight more steps give the quotient bits.
+
+  logic [20:0] remainder_q;
+  logic [7:0]  numerator_low_q;
+  logic [19:0] divisor_q;
+  logic [6:0]  quotient_q;
+  logic        saturate_q;
+  logic [20:0] shifted;
+  logic [21:0] trial;
+  logic        trial_ok;
+
+  assign shifted = {remainder_q[19:0], numerator_low_q[7]};
+  assign trial = {1'b0, shifted} - {2'b00, divisor_q};
+  assign trial_ok = !trial[21];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_busy <= 1'b0;
+      divide_count <= 4'd0;
+    end else if (mult_valid) begin
+      divide_busy <= 1'b1;
+      divide_count <= 4'd0;
+    end else if (divide_busy) begin
+      divide_count <= divide_count + 4'd1;
+      if (divide_count == 4'(DIVIDE_STEPS - 1)) begin
+        divide_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign divide_done = divide_busy && (divide_count == 4'(DIVIDE_STEPS - 1));
+
+  always_ff @(posedge clk) begin
+    if (mult_valid) begin
+      work_avg <= scaled_sum;
+      remainder_q <= {5'd0, work_peak[19:4]};
+      numerator_low_q <= {work_peak[3:0], 4'd0};
+      divisor_q <= scaled_sum;
+      quotient_q <= 7'd0;
+    end else if (divide_busy && (divide_count == 4'd0)) begin
+      saturate_q <= (remainder_q >= {1'b0, divisor_q});
+    end else if (divide_busy) begin
+      remainder_q <= trial_ok ? trial[20:0] : shifted;
+      numerator_low_q <= numerator_low_q << 1;
+      quotient_q <= {quotient_q[5:0], trial_ok};
+    end
+  end
+
+  // Publish the accumulated statistics together
+
+  logic [7:0] quotient_final;
+
+  assign quotient_final = {quotient_q, trial_ok};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+      acc_peak <= 20'd0;
+      acc_peak_pos <= 6'd0;
+      avg <= 20'd0;
+      par <= 8'd0;
+      boundary <= 6'd0;
+      fill <= 5'd0;
+    end else begin
+      acc_valid <= divide_done;
+      if (divide_done) begin
+        acc_peak <= work_peak;
+        acc_peak_pos <= work_peak_pos;
+        avg <= work_avg;
+        par <= saturate_q ? 8'd255 : quotient_final;
+        boundary <= work_boundary;
+        fill <= work_fill;
+      end
+    end
+  end
+
+endmodule
