@@ -158,6 +158,7 @@ module pianette_rxfe #(
   logic [31:0] frame_status;
   logic        pkt_done;
   logic        abandon;
+  logic [31:0] end_index;
   logic        demod_active;
   logic [7:0]  header_error_count;
   logic [7:0]  overrun_count;
@@ -410,6 +411,7 @@ module pianette_rxfe #(
     .cfo_ready          (cfo_valid),
     .pkt_done           (pkt_done),
     .abandon            (abandon),
+    .end_index          (end_index),
     .state              (detect_state),
     .cfo_latch          (cfo_latch),
     .replay_start       (replay_start),
@@ -545,6 +547,7 @@ module pianette_rxfe #(
     .rx_first           (rot_first),
     .rx_i               (rot_i),
     .rx_q               (rot_q),
+    .rx_index           (rot_index),
     .lane_abort         (replay_abort),
     .replay_overrun     (replay_overrun),
     .gain_code          (gain_code),
@@ -555,6 +558,7 @@ module pianette_rxfe #(
     .status             (frame_status),
     .pkt_done           (pkt_done),
     .abandon            (abandon),
+    .end_index          (end_index),
     .active             (demod_active),
     .header_error_count (header_error_count),
     .overrun_count      (overrun_count)

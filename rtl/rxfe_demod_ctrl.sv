@@ -16,6 +16,7 @@ module rxfe_demod_ctrl #(
   input  logic        rx_first,
   input  logic [7:0]  rx_i,
   input  logic [7:0]  rx_q,
+  input  logic [31:0] rx_index,
 
   input  logic        lane_abort,
   input  logic        replay_overrun,
@@ -29,6 +30,7 @@ module rxfe_demod_ctrl #(
 
   output logic        pkt_done,
   output logic        abandon,
+  output logic [31:0] end_index,
   output logic        active,
   output logic [7:0]  header_error_count,
   output logic [7:0]  overrun_count
@@ -372,6 +374,21 @@ module rxfe_demod_ctrl #(
     end
   end
 
+  // Session index of each symbol's late sample
+  // A timing step never falls between a Barker boundary and its late
+  // sample, so the late sample's index is the boundary's plus one. A CCK
+  // symbol takes the index of the late sample of chip 7.
+
+  logic [31:0] symbol_index_q;
+
+  always_ff @(posedge clk) begin
+    if (rx_take && is_boundary) begin
+      symbol_index_q <= rx_index + 32'd1;
+    end else if (chip_take && cck_symbol_open_q && (chip_phase_q == LAST_LATE_CHIP)) begin
+      symbol_index_q <= rx_index;
+    end
+  end
+
   // CCK correlator bank
 
   logic        cck_valid;
@@ -417,6 +434,7 @@ module rxfe_demod_ctrl #(
   logic        plain_bit;
   logic [21:0] track_early;
   logic [21:0] track_late;
+  logic [31:0] demod_bit_index;
 
   assign demod_valid = barker_feed || cck_result;
   assign demod_re = cck_result ? cck_re : power_i;
@@ -433,8 +451,10 @@ module rxfe_demod_ctrl #(
     .in_mode   (demod_mode),
     .in_odd    (result_odd_q),
     .in_code   (cck_code),
+    .in_index  (symbol_index_q),
     .bit_valid (demod_bit_valid),
-    .bit_data  (demod_bit)
+    .bit_data  (demod_bit),
+    .bit_index (demod_bit_index)
   );
 
   rxfe_descrambler u_descrambler (
@@ -446,6 +466,24 @@ module rxfe_demod_ctrl #(
     .out_valid (plain_valid),
     .out_bit   (plain_bit)
   );
+
+  // Index of the symbol behind each plain bit
+  // An end with no bit decided yet (an overrun at the replay start) gives
+  // index 0, so the live path resumes at its next symbol.
+
+  logic [31:0] plain_index_q;
+
+  assign end_index = plain_index_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plain_index_q <= 32'd0;
+    end else if (replay_start) begin
+      plain_index_q <= 32'd0;
+    end else if (demod_bit_valid && active_q) begin
+      plain_index_q <= demod_bit_index;
+    end
+  end
 
   assign track_valid = barker_late || cck_result;
   assign track_early = cck_result ? cck_early_power : {6'd0, early_power_q};

@@ -10,8 +10,10 @@ module rxfe_dsss_demod (
   input  logic [1:0]  in_mode,
   input  logic        in_odd,
   input  logic [5:0]  in_code,
+  input  logic [31:0] in_index,
   output logic        bit_valid,
-  output logic        bit_data
+  output logic        bit_data,
+  output logic [31:0] bit_index
 );
 
   localparam logic [1:0] MODE_DBPSK = 2'd0;
@@ -27,6 +29,7 @@ module rxfe_dsss_demod (
   logic [1:0]         step_mode_q;
   logic               step_odd_q;
   logic [5:0]         step_code_q;
+  logic [31:0]        step_index_q;
   logic               have_current_q;
 
   always_ff @(posedge clk) begin
@@ -38,6 +41,7 @@ module rxfe_dsss_demod (
       step_mode_q <= in_mode;
       step_odd_q <= in_odd;
       step_code_q <= in_code;
+      step_index_q <= in_index;
     end
   end
 
@@ -249,6 +253,7 @@ module rxfe_dsss_demod (
   always_ff @(posedge clk) begin
     if (symbol_valid_q) begin
       shift_q <= symbol_bits_q;
+      bit_index <= step_index_q;
     end else if (left_q != 4'd0) begin
       bit_data <= shift_q[0];
       shift_q <= {1'b0, shift_q[7:1]};

@@ -32,9 +32,10 @@ module rxfe_lane_capture (
   end
 
   // Detect the start and tag each sample
-  // prev_valid resets high so that a lane released with valid already high
-  // waits for valid to fall and rise again before it writes.
-
+  // prev_valid holds high until valid_q carries a real capture, so that a
+  // lane released with valid already high waits for valid to fall and rise
+  // again before it writes.
+  logic       captured_q;
   logic       prev_valid_q;
   logic       running_q;
   logic [1:0] tag_q;
@@ -51,11 +52,13 @@ module rxfe_lane_capture (
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
+      captured_q <= 1'b0;
       prev_valid_q <= 1'b1;
       running_q <= 1'b0;
       tag_q <= 2'd0;
     end else begin
-      prev_valid_q <= valid_q;
+      captured_q <= 1'b1;
+      prev_valid_q <= valid_q || !captured_q;
       if (!valid_q) begin
         running_q <= 1'b0;
       end else if (attempt && wr_full) begin

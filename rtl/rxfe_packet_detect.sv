@@ -20,6 +20,7 @@ module rxfe_packet_detect (
   input  logic        cfo_ready,
   input  logic        pkt_done,
   input  logic        abandon,
+  input  logic [31:0] end_index,
 
   output logic [1:0]  state,
   output logic        cfo_latch,
@@ -72,10 +73,11 @@ module rxfe_packet_detect (
   logic [5:0] pos_distance;
   logic       steady_q;
   logic       resume_wait_q;
+  logic       resume_sent_q;
   logic       resume;
 
   assign pos_distance = (sym_peak_pos >= prev_pos_q) ? sym_peak_pos - prev_pos_q : prev_pos_q - sym_peak_pos;
-  assign resume = sym_valid && sym_fresh && resume_wait_q;
+  assign resume = sym_valid && sym_fresh && resume_wait_q && resume_sent_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,6 +144,31 @@ module rxfe_packet_detect (
     end
   end
 
+  // Time the restart after a packet
+  // A packet whose last decision used session sample h restarts the
+  // accumulation at symbol h / 44 + 2, or at the next symbol start if the
+  // live path has reached that symbol already. The request goes out once
+  // symbol h / 44 has ended, and three cycles after a symbol end as for a
+  // gain step, so that the tracker is inside the following symbol and
+  // applies it at the start of the one after. A symbol restarted earlier by
+  // a window change does not end the wait.
+
+  logic [31:0] end_index_q;
+  logic [1:0]  symbol_age_q;
+  logic        resume_due;
+
+  assign resume_due = resume_wait_q && !resume_sent_q && (symbol_age_q == 2'd2) && (end_index_q < next_base_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_age_q <= 2'd0;
+    end else if (sym_valid) begin
+      symbol_age_q <= 2'd0;
+    end else if (symbol_age_q != 2'd2) begin
+      symbol_age_q <= symbol_age_q + 2'd1;
+    end
+  end
+
   // Sequence the packet
   // After a packet ends, the state and the gain freeze hold until the
   // accumulation restart reaches the live path, so that no symbol measured
@@ -155,11 +182,18 @@ module rxfe_packet_detect (
   assign broken = (state != SEARCH) && (lane_fault || session_first);
   assign finish = (state == REPLAY) && !resume_wait_q && (pkt_done || abandon);
 
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      end_index_q <= end_index;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEARCH;
       run_q <= 4'd0;
       resume_wait_q <= 1'b0;
+      resume_sent_q <= 1'b0;
       estimate_count_q <= 3'd0;
       latched_q <= 1'b0;
       cfo_latch <= 1'b0;
@@ -175,7 +209,7 @@ module rxfe_packet_detect (
       replay_start <= 1'b0;
       replay_stop <= (finish || broken) && (state == REPLAY) && !resume_wait_q;
       replay_abort <= broken && (state == REPLAY) && !resume_wait_q;
-      restart_req <= finish || broken;
+      restart_req <= resume_due || broken;
       if (broken || resume) begin
         run_q <= 4'd0;
       end else if (acc_valid) begin
@@ -185,6 +219,9 @@ module rxfe_packet_detect (
         state <= SEARCH;
         agc_freeze <= 1'b0;
         resume_wait_q <= 1'b0;
+        resume_sent_q <= 1'b0;
+      end else if (resume_due) begin
+        resume_sent_q <= 1'b1;
       end else if (finish) begin
         resume_wait_q <= 1'b1;
         if (abandon) begin
