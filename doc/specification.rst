@@ -90,7 +90,7 @@ Clocks and modes
 All four clocks are asynchronous to each other in both modes, and none is
 generated or divided inside the block. Clock gating uses only the
 ``rxfe_clock_gate`` wrapper around sky130_fd_sc_hd__sdlclkp, whose test enable
-is driven by ``scan_mode`` so that every gate is open in test.
+is driven by ``scan_en`` so that every gate is open while the chains shift.
 
 The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1 by case analysis and every clock runs at 20 MHz.
@@ -392,21 +392,34 @@ At the end of each symbol, after its last update, the tracker gives:
 * ``boundary``. With ``start = (prev_acc_peak_pos + 22) mod 44`` and
   ``thr = prev_acc_peak >> bnd_shift``, the boundary is the position *p* with
   ``acc[p] > thr`` whose distance ``(p - start) mod 44`` is smallest. If no
-  position is over the threshold, it is this symbol's ``acc_peak_pos``. The
-  previous values are 0 after a restart.
+  position is over the threshold, it is this symbol's ``acc_peak_pos``. After
+  a restart the previous peak is taken as all ones, so the first symbol's
+  boundary is its own ``acc_peak_pos``. With a previous peak of 0 a detection
+  on that symbol took a boundary 18 samples off and lost 11 Mb/s frames in the
+  reference model.
 
 A restart clears every sum, the slot and ``fill``. It is requested by a gain
 step, by a configuration load that changes the window (an ``hclk`` reset that
 brings another default included) and by a packet end, and it takes effect at the
 next position 0. A session start restarts at once.
 
+A packet end restarts at a symbol fixed by the replay, not by when the end is
+known. The demodulator reports the session index *h* of the sample whose
+decision produced the packet's last event (a Barker symbol's late sample, or
+the late sample of a CCK symbol's chip 7), and the live path restarts at session
+symbol ``h // 44 + 2``, or at the next symbol if it has already reached that
+one. The live path also returns to search and releases the gain there. This
+keeps the gain strobes after a packet independent of how far the replay lags.
+
 Detection run
 -------------
 
 At each symbol end, ``steady`` is true when the circular distance between this
 and the previous symbol's peak position on the 44-position ring is 1 or less.
-The first symbol after a restart has no previous position, so it is not steady.
-``strong`` is true when ``par > par_level``. The run counts up, saturating at
+The previous position is forgotten at a session start and after a packet, so
+the first symbol after either is not steady. ``strong`` is true when
+``par > par_level`` and ``fill`` is at least 4, because a single symbol of
+noise exceeds a PAR of 5.0 about one time in four. The run counts up, saturating at
 15, while either holds, and returns to 0 otherwise. It is also cleared at a
 session start, on entry to search and at a detection. A packet is detected when
 the run reaches ``run_len`` in search.

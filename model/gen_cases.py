@@ -127,6 +127,11 @@ def check_timing(case, settings=None):
     for packet in slow.packets:
         if packet.get("late_end"):
             problems.append("packet ends before replay catches up (slow timing)")
+    for model, bound in ((fast, "fast"), (slow, "slow")):
+        for packet in model.packets:
+            if "near_cut" in packet:
+                problems.append("event at %.0f within %d samples of a session end (%s timing)"
+                                % (packet["near_cut"], rx.CUT_MARGIN, bound))
     if problems:
         raise SystemExit("%s: outputs depend on replay timing: %s" % (case.name, "; ".join(problems)))
     return fast

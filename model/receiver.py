@@ -21,6 +21,7 @@ STRONG_MIN_FILL = 4
 MAX_PSDU_BYTES = 4095
 BUFFER_WORDS = 512
 RESET_STROBE = -1
+CUT_MARGIN = 16
 
 SEARCH = 0
 ESTIMATE = 1
@@ -69,7 +70,8 @@ class Timing:
     config_lag: float = 10.0
 
 
-FAST_TIMING = Timing(1.8, 4.0, 10.0)
+# The replay emits at most one sample per core cycle: 80 MHz over 44 MS/s.
+FAST_TIMING = Timing(80.0 / 44.0, 4.0, 10.0)
 SLOW_TIMING = Timing(1.3, 40.0, 60.0)
 
 
@@ -196,8 +198,11 @@ class OutputBuffer:
         self.drop_count = 0
         self.ok_count = 0
 
-    def reset(self, ready_from=0.0):
-        # words the MAC has not taken are lost
+    def reset(self, ready_from=0.0, cut=None):
+        # A ready MAC takes a word within cycles of its write, so drain up to
+        # the cut first. Only words it had not taken by then are lost.
+        if cut is not None:
+            self._drain(cut)
         if self.pending:
             del self.mac[-self.pending:]
         self.pending = 0
@@ -533,7 +538,8 @@ class Receiver:
         self.holdoff = 2
         self.strobes.append((127, RESET_STROBE))
         self.vga_gain = 127
-        self.buffer.reset(mac_ready_from)
+        cut = self.length if self.session else None
+        self.buffer.reset(mac_ready_from, cut)
         self.buffer.drop_count = 0
         self.buffer.ok_count = 0
         self.det_count = 0
@@ -774,6 +780,10 @@ class Receiver:
                 # the session ends first (reset or end of stream)
                 complete = False
                 break
+            if time >= self.length - CUT_MARGIN:
+                # The lane crossing and the MAC handshake decide whether an
+                # event this close to the end still lands, so no case may rely on one.
+                record["near_cut"] = time
             record["events"].append((time, kind) + tuple(payload))
             if kind == "sfd":
                 continue

@@ -195,6 +195,18 @@ def test_buffer():
     buffer.end_frame(1002.0, tables.STATUS_OK)
     check("buffer accepts frames after the MAC drains it", len(buffer.mac) == 517 and buffer.ok_count == 1)
 
+    # cut a frame by a core reset
+    reset_record = [0, 0, 0, 1]
+    for ready_from, kept in ((0.0, [0, 0, 0, 1, 0, 0] + reset_record), (1000.0, reset_record)):
+        buffer = rx.OutputBuffer()
+        buffer.reset(ready_from=ready_from)
+        buffer.start_frame(0, 0, 100)
+        buffer.byte(10.0, 1)
+        buffer.byte(20.0, 2)
+        buffer.reset(ready_from=0.0, cut=30.0)
+        check("core reset with the MAC ready from %.0f keeps %d words" % (ready_from, len(kept)),
+              [last for last, value in buffer.mac] == kept)
+
 
 # expected outputs must not depend on replay speed
 def test_timing_bounds():

@@ -1,0 +1,1733 @@
+// pianette_rxfe top-level testbench
+module rxfe_tb;
+  import rxfe_tb_pkg::*;
+  // Delays are integers in ps, because Verilator truncates a real delay to
+  // whole time units.
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam string CASE_DIR = "tests/cases/";
+  localparam int MAC_WORDS = 1 << 18;
+  localparam int GAIN_WORDS = 1 << 16;
+  localparam int REG_WORDS = 512;
+  localparam int LANE_I = 0;
+  localparam int LANE_Q = 1;
+
+  // bench pattern levels: with the AGC free, and at gain 127
+  localparam int PATTERN_LEVEL = 280;
+  localparam int PAIRING_LEVEL = 28;
+
+  typedef struct {
+    logic [7:0] data;
+    logic       last;
+    logic [7:0] mask;
+  } expect_byte_t;
+
+  typedef struct {
+    int code;
+    int symbol;
+  } expect_strobe_t;
+
+  typedef struct {
+    string  name;
+    longint samples;
+    int     mac_bytes;
+    int     strobes;
+    int     writes;
+    int     lead_in;
+    logic [31:0] extra [3];
+    longint base;
+    int     frame_limit;
+    longint sample_limit;
+  } case_t;
+
+  // clocks and resets
+  longint core_period_ps = 12500;
+  longint core_first_ps = 5000;
+  longint hclk_period_ps = 20000;
+  longint hclk_first_ps = 3300;
+
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        adc_i_rst_n = 1'b0;
+  logic        adc_q_rst_n = 1'b0;
+
+  // design ports
+  logic        adc_i_clk;
+  logic [7:0]  adc_i_data;
+  logic        adc_i_valid;
+  logic        adc_q_clk;
+  logic [7:0]  adc_q_data;
+  logic        adc_q_valid;
+  logic [6:0]  gain_code;
+  logic        gain_strobe;
+  logic [7:0]  mac_data;
+  logic        mac_valid;
+  logic        mac_last;
+  logic        mac_ready;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+
+  pianette_rxfe dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .adc_i_clk   (adc_i_clk),
+    .adc_i_data  (adc_i_data),
+    .adc_i_valid (adc_i_valid),
+    .adc_i_rst_n (adc_i_rst_n),
+    .adc_q_clk   (adc_q_clk),
+    .adc_q_data  (adc_q_data),
+    .adc_q_valid (adc_q_valid),
+    .adc_q_rst_n (adc_q_rst_n),
+    .gain_code   (gain_code),
+    .gain_strobe (gain_strobe),
+    .mac_data    (mac_data),
+    .mac_valid   (mac_valid),
+    .mac_last    (mac_last),
+    .mac_ready   (mac_ready),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hrdata      (hrdata),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  rxfe_tb_radio u_radio (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .gain_code   (gain_code),
+    .gain_strobe (gain_strobe),
+    .adc_i_clk   (adc_i_clk),
+    .adc_i_data  (adc_i_data),
+    .adc_i_valid (adc_i_valid),
+    .adc_q_clk   (adc_q_clk),
+    .adc_q_data  (adc_q_data),
+    .adc_q_valid (adc_q_valid)
+  );
+
+  rxfe_tb_mac u_mac (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .mac_data   (mac_data),
+    .mac_valid  (mac_valid),
+    .mac_last   (mac_last),
+    .mac_ready  (mac_ready)
+  );
+
+  rxfe_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // single slave, so the bus ready is its own
+  assign hready = hreadyout;
+
+  function automatic longint now_ps();
+    return longint'($realtime);
+  endfunction
+
+  task automatic wait_until_ps(longint time_ps);
+    longint delta;
+    delta = time_ps - now_ps();
+    if (delta > 0) #(delta);
+  endtask
+
+  // coarse wait inside polling loops; every event of interest carries its own time stamp
+  task automatic poll();
+    #50000;
+  endtask
+
+  task automatic wait_ns(longint delay_ns);
+    wait_until_ps(now_ps() + delay_ns * 1000);
+  endtask
+
+  task automatic wait_symbols(int symbols);
+    wait_until_ps(now_ps() + longint'(symbols) * SYMBOL * u_radio.lane_period_ps);
+  endtask
+
+  function automatic void progress(string text);
+    $display("[%11.3f us] %s", $realtime / 1000000.0, text);
+  endfunction
+
+  // core clock: edge k at core_first_ps + k * core_period_ps
+  initial begin
+    real period_ns;
+    longint edge_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = longint'(period_ns * 1000.0);
+    u_radio.set_core_clock(core_first_ps, core_period_ps);
+    u_mac.set_core_clock(core_first_ps, core_period_ps);
+    edge_ps = core_first_ps;
+    forever begin
+      wait_until_ps(edge_ps);
+      core_clk = 1'b1;
+      wait_until_ps(edge_ps + core_period_ps / 2);
+      core_clk = 1'b0;
+      edge_ps += core_period_ps;
+    end
+  end
+
+  initial begin
+    longint edge_ps;
+    edge_ps = hclk_first_ps;
+    forever begin
+      wait_until_ps(edge_ps);
+      hclk = 1'b1;
+      wait_until_ps(edge_ps + hclk_period_ps / 2);
+      hclk = 1'b0;
+      edge_ps += hclk_period_ps;
+    end
+  end
+
+  // watchdog on simulated time
+  longint watchdog_us = 0;
+
+  // about three times the run's own length
+  initial begin
+    string test;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) begin
+      void'($value$plusargs("test=%s", test));
+      watchdog_us = (test == "workload") ? 12000 : 7000;
+    end
+    wait_until_ps(watchdog_us * 1000 * 1000);
+    fail($sformatf("watchdog: run still going after %0d us", watchdog_us));
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // register access
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    u_ahb.transfer(1'b1, address, 3'b010, data, 1'b0, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    u_ahb.transfer(1'b0, address, 3'b010, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x (mask 0x%08x)", what, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size);
+    logic [31:0] unused;
+    u_ahb.transfer(write, address, size, 32'h0000_0003, 1'b1, unused);
+  endtask
+
+  task automatic write_defaults();
+    reg_write(REG_DETECT, DETECT_DEFAULT);
+    reg_write(REG_ACCUM, ACCUM_DEFAULT);
+    reg_write(REG_AGC_TARGET, AGC_TARGET_DEFAULT);
+    reg_write(REG_AGC_LIMITS, AGC_LIMITS_DEFAULT);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // case files
+
+  string test_name = "";
+  string case_names [$];
+  expect_byte_t expected_mac [$];
+  expect_strobe_t expected_gain [$];
+  int expected_frames = 0;
+
+  logic [7:0]  mac_words [MAC_WORDS];
+  logic [31:0] gain_words [GAIN_WORDS];
+  logic [31:0] small_words [REG_WORDS];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // read a small file of hex words into small_words
+  task automatic read_small(string path, int count, string what, output bit ok);
+    ok = 0;
+    if (count > REG_WORDS) begin
+      fail($sformatf("%s: %0d words do not fit the bench store", path, count));
+      return;
+    end
+    if (!file_exists(path)) begin
+      fail($sformatf("%s: %s not found", what, path));
+      return;
+    end
+    for (int index = 0; index < REG_WORDS; index++) small_words[index] = 32'hDEAD_BEEF;
+    if (count > 0) $readmemh(path, small_words, 0, count - 1);
+    if (count > 0 && small_words[count - 1] === 32'hDEAD_BEEF) begin
+      fail($sformatf("%s: %s has fewer than %0d words", what, path, count));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  // parameters and, if asked, the analog samples; "name:f2" keeps two frames, "name:s44000" that many samples
+  task automatic load_case(string spec, bit with_samples, output case_t info);
+    string path;
+    string name;
+    bit ok;
+    name = spec;
+    info.frame_limit = 0;
+    info.sample_limit = 0;
+    for (int index = 0; index + 2 < spec.len(); index++) begin
+      if (spec[index] == ":") begin
+        name = spec.substr(0, index - 1);
+        if (spec[index + 1] == "f") info.frame_limit = spec.substr(index + 2, spec.len() - 1).atoi();
+        if (spec[index + 1] == "s") info.sample_limit = longint'(spec.substr(index + 2, spec.len() - 1).atoi());
+      end
+    end
+    info.name = name;
+    info.base = 0;
+    info.samples = 0;
+    path = {CASE_DIR, name, ".params.hex"};
+    read_small(path, 8, $sformatf("case %s", name), ok);
+    if (!ok) return;
+    info.samples = longint'(small_words[0]);
+    info.mac_bytes = int'(small_words[1]);
+    info.strobes = int'(small_words[2]);
+    info.writes = int'(small_words[3]);
+    info.lead_in = int'(small_words[4]);
+    for (int index = 0; index < 3; index++) info.extra[index] = small_words[5 + index];
+    if (with_samples) u_radio.load_samples({CASE_DIR, name, ".samples.hex"}, info.samples, info.base);
+  endtask
+
+  // expected MAC bytes; relaxed leaves out the status gain field
+  task automatic append_expected_mac(case_t info, bit relaxed, bit strip_reset);
+    string path;
+    int first;
+    int start;
+    path = {CASE_DIR, info.name, ".mac.hex"};
+    if (info.mac_bytes == 0) return;
+    if (2 * info.mac_bytes > MAC_WORDS) begin
+      fail($sformatf("case %s: %0d MAC bytes do not fit the bench store", info.name, info.mac_bytes));
+      return;
+    end
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s: %s not found", info.name, path));
+      return;
+    end
+    mac_words[2 * info.mac_bytes - 2] = 8'hC3;
+    $readmemh(path, mac_words, 0, 2 * info.mac_bytes - 1);
+    if (mac_words[2 * info.mac_bytes - 2] == 8'hC3) fail($sformatf("case %s: mac.hex is short", info.name));
+
+    // a leading reset record is checked on its own after the bench's reset
+    first = 0;
+    if (strip_reset && info.mac_bytes >= 4 && mac_words[0] == 8'h00 && mac_words[2] == 8'h00 && mac_words[4] == 8'h00
+        && mac_words[6] == 8'h01 && mac_words[1][3:0] == 4'(CODE_RESET) && mac_words[3] == 8'h00
+        && mac_words[5][3:0] == 4'h0) begin
+      first = 4;
+    end
+
+    start = expected_mac.size();
+    for (int index = first; index < info.mac_bytes; index++) begin
+      expect_byte_t entry;
+      entry.data = mac_words[2 * index + 1];
+      entry.last = mac_words[2 * index][0];
+      entry.mask = 8'hFF;
+      expected_mac.push_back(entry);
+    end
+
+    // frames and their status words
+    for (int index = start + 3; index < expected_mac.size(); index++) begin
+      if (expected_mac[index].last) begin
+        if (relaxed) begin
+          expected_mac[index - 1].mask = 8'h0F;
+          expected_mac[index].mask = 8'hF8;
+        end
+        expected_frames++;
+      end
+    end
+  endtask
+
+  // drop expected frames beyond the limit
+  function automatic void limit_expected_frames(int frames);
+    int kept;
+    int index;
+    kept = 0;
+    index = 0;
+    while (index < expected_mac.size() && kept < frames) begin
+      if (expected_mac[index].last) kept++;
+      index++;
+    end
+    while (expected_mac.size() > index) void'(expected_mac.pop_back());
+    expected_frames = kept;
+  endfunction
+
+  task automatic append_expected_gain(case_t info, bit strip_reset);
+    string path;
+    int first;
+    path = {CASE_DIR, info.name, ".gain.hex"};
+    if (info.strobes == 0) return;
+    if (2 * info.strobes > GAIN_WORDS) begin
+      fail($sformatf("case %s: %0d strobes do not fit the bench store", info.name, info.strobes));
+      return;
+    end
+    if (!file_exists(path)) begin
+      fail($sformatf("case %s: %s not found", info.name, path));
+      return;
+    end
+    gain_words[2 * info.strobes - 2] = 32'hFFFF_FF00;
+    $readmemh(path, gain_words, 0, 2 * info.strobes - 1);
+    if (gain_words[2 * info.strobes - 2] == 32'hFFFF_FF00) fail($sformatf("case %s: gain.hex is short", info.name));
+
+    // the strobe after the bench's own reset is checked on its own
+    first = 0;
+    if (strip_reset && gain_words[0] == 32'd127 && gain_words[1] == 32'hFFFF_FFFF) first = 1;
+    for (int index = first; index < info.strobes; index++) begin
+      expected_gain.push_back('{code: int'(gain_words[2 * index]), symbol: int'($signed(gain_words[2 * index + 1]))});
+    end
+  endtask
+
+  // defaults first, then the case's writes
+  task automatic program_case(case_t info);
+    bit ok;
+    write_defaults();
+    if (info.writes == 0) return;
+    read_small({CASE_DIR, info.name, ".regs.hex"}, 2 * info.writes, $sformatf("case %s", info.name), ok);
+    if (!ok) return;
+    for (int index = 0; index < info.writes; index++) begin
+      reg_write(small_words[2 * index][11:0], small_words[2 * index + 1]);
+    end
+  endtask
+
+  // registers after the stream, under the file's masks
+  task automatic check_status_file(case_t info, string label);
+    bit ok;
+    logic [31:0] value;
+    int count;
+    int wrong;
+    count = 11;
+    read_small({CASE_DIR, info.name, ".status.hex"}, 3 * count, $sformatf("case %s", info.name), ok);
+    if (!ok) return;
+    wrong = 0;
+    for (int index = 0; index < count; index++) begin
+      logic [11:0] address;
+      logic [31:0] expected;
+      logic [31:0] mask;
+      address = small_words[3 * index][11:0];
+      expected = small_words[3 * index + 1];
+      mask = small_words[3 * index + 2];
+      reg_read(address, value);
+      if ((value & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: register 0x%03x reads 0x%08x, model 0x%08x (mask 0x%08x)", label, address, value,
+                       expected, mask));
+        wrong++;
+      end
+    end
+    if (wrong == 0) progress($sformatf("%s: %0d status registers as the model", label, count));
+  endtask
+
+  // detections of a cut stream, no more than the model's over the whole case
+  task automatic check_detections(case_t info, string label);
+    bit ok;
+    logic [31:0] packets;
+    read_small({CASE_DIR, info.name, ".status.hex"}, 33, $sformatf("case %s", info.name), ok);
+    if (!ok) return;
+    reg_read(REG_PACKETS, packets);
+    for (int index = 0; index < 11; index++) begin
+      if (small_words[3 * index][11:0] == REG_PACKETS && packets[31:16] > small_words[3 * index + 1][31:16]) begin
+        fail($sformatf("%s: %0d detections, the model has %0d over the whole case", label, packets[31:16],
+                       small_words[3 * index + 1][31:16]));
+      end
+    end
+    progress($sformatf("%s: %0d detections, %0d frames closed OK", label, packets[31:16], packets[15:0]));
+  endtask
+
+  function automatic void clear_expected();
+    expected_mac.delete();
+    expected_gain.delete();
+    expected_frames = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // MAC and gain bus checks
+
+  bit frozen_check = 0;
+  int gain_cut_symbol = -1;
+  bit sample_cut = 0;
+  expect_strobe_t seen_gain [$];
+  longint seen_cycle [$];
+  longint frame_first_cycle [$];
+  int settle_symbol_max = -1;
+
+  // next MAC byte; timeout_us counts from the end of the lane stream
+  task automatic mac_get(longint timeout_us, output logic [7:0] data, output logic last, output longint cycle,
+                         output bit ok);
+    longint deadline;
+    deadline = now_ps() + timeout_us * 1000 * 1000;
+    while (u_mac.received.size() == 0 && now_ps() < deadline) begin
+      if (!u_radio.stream_done()) deadline = now_ps() + timeout_us * 1000 * 1000;
+      poll();
+    end
+    if (u_mac.received.size() == 0) begin
+      ok = 0;
+      data = 8'h00;
+      last = 1'b0;
+      cycle = 0;
+      return;
+    end
+    data = u_mac.received[0].data;
+    last = u_mac.received[0].last;
+    cycle = u_mac.received[0].cycle;
+    void'(u_mac.received.pop_front());
+    ok = 1;
+  endtask
+
+  // one frame: bytes up to mac_last, status word from the last four
+  longint frame_last_cycle = 0;
+
+  task automatic collect_frame(longint timeout_us, output logic [7:0] bytes [$], output logic [31:0] status,
+                               output longint first_cycle, output bit ok);
+    logic [7:0] data;
+    logic last;
+    longint cycle;
+    bytes.delete();
+    status = 32'h0;
+    first_cycle = 0;
+    forever begin
+      mac_get(timeout_us, data, last, cycle, ok);
+      if (!ok) return;
+      if (bytes.size() == 0) first_cycle = cycle;
+      frame_last_cycle = cycle;
+      bytes.push_back(data);
+      if (last) break;
+    end
+    if (bytes.size() < 4) begin
+      fail($sformatf("MAC: frame of %0d bytes is shorter than its status record", bytes.size()));
+      ok = 0;
+      return;
+    end
+    status = {bytes[bytes.size() - 1], bytes[bytes.size() - 2], bytes[bytes.size() - 3], bytes[bytes.size() - 4]};
+    repeat (4) void'(bytes.pop_back());
+  endtask
+
+  // expected bytes against received ones, frame by frame
+  task automatic check_mac_stream(string label, longint idle_us);
+    logic [7:0] bytes [$];
+    logic [7:0] wanted [$];
+    logic [7:0] masks [$];
+    logic [31:0] status;
+    logic [31:0] wanted_status;
+    longint first_cycle;
+    expect_byte_t entry;
+    bit ok;
+    int frame;
+    int first_mismatch;
+
+    frame = 0;
+    frame_first_cycle.delete();
+    while (expected_mac.size() > 0) begin
+      // wait for a frame, or give up once the stream has ended and idle_us passed
+      collect_frame(idle_us, bytes, status, first_cycle, ok);
+      if (!ok && sample_cut) begin
+        progress($sformatf("%s: %0d frames after the cut left out", label, expected_frames - frame));
+        expected_mac.delete();
+        return;
+      end
+      if (!ok) begin
+        fail($sformatf("%s: %0d expected MAC bytes never came (%0d frames of %0d done)", label, expected_mac.size(),
+                       frame, expected_frames));
+        expected_mac.delete();
+        return;
+      end
+      frame++;
+      frame_first_cycle.push_back(first_cycle);
+
+      // expected frame up to its last byte
+      wanted.delete();
+      masks.delete();
+      while (expected_mac.size() > 0) begin
+        entry = expected_mac.pop_front();
+        wanted.push_back(entry.data);
+        masks.push_back(entry.mask);
+        if (entry.last) break;
+      end
+      wanted_status = 32'h0;
+      if (wanted.size() >= 4) begin
+        wanted_status = {wanted[wanted.size() - 1], wanted[wanted.size() - 2], wanted[wanted.size() - 3],
+                         wanted[wanted.size() - 4]};
+      end
+
+      // compare PSDU and status
+      for (int index = 0; index < 4; index++) bytes.push_back(status[8 * index +: 8]);
+      first_mismatch = -1;
+      if (bytes.size() != wanted.size()) begin
+        fail($sformatf("%s: frame %0d has %0d bytes and %s, expected %0d bytes and %s", label, frame,
+                       bytes.size() - 4, status_text(status), wanted.size() - 4, status_text(wanted_status)));
+        first_mismatch = 0;
+      end else begin
+        foreach (bytes[index]) begin
+          if (first_mismatch < 0 && ((bytes[index] ^ wanted[index]) & masks[index]) != 0) first_mismatch = index;
+        end
+        if (first_mismatch >= 0) begin
+          fail($sformatf("%s: frame %0d byte %0d of %0d is %02x, expected %02x", label, frame, first_mismatch,
+                         bytes.size(), bytes[first_mismatch], wanted[first_mismatch]));
+        end
+      end
+      progress($sformatf("%s: frame %0d of %0d: %0d bytes %s, %s", label, frame, expected_frames, bytes.size() - 4,
+                         pick(first_mismatch < 0, "OK", "WRONG"), status_text(status)));
+      if (frozen_check && status_code(status) == CODE_OK && bytes.size() > 4) begin
+        check_frozen(label, frame, status, first_cycle);
+      end
+    end
+  endtask
+
+  // no strobe while the frame's bytes come out, and the status gain is the gain in force
+  function automatic void check_frozen(string label, int frame, logic [31:0] status, longint first_cycle);
+    longint last_cycle;
+    int code;
+    last_cycle = frame_last_cycle - 40;
+    foreach (u_radio.strobe_history[entry]) begin
+      if (u_radio.strobe_history[entry].cycle > first_cycle && u_radio.strobe_history[entry].cycle < last_cycle) begin
+        fail($sformatf("%s: frame %0d: gain_strobe to %0d while its payload was delivered", label, frame,
+                       u_radio.strobe_history[entry].code));
+      end
+    end
+    code = u_radio.code_at_cycle(first_cycle, 127);
+    if (status_gain(status) != code) begin
+      fail($sformatf("%s: frame %0d: status gain %0d, but the VGA held %0d during the frame", label, frame,
+                     status_gain(status), code));
+    end
+  endfunction
+
+  // expected strobes against the ones seen, in order
+  task automatic check_gain_stream(string label, longint idle_us);
+    longint deadline;
+    int index;
+    int differences;
+    index = 0;
+    differences = 0;
+    seen_gain.delete();
+    seen_cycle.delete();
+    while (expected_gain.size() > 0) begin
+      deadline = now_ps() + idle_us * 1000 * 1000;
+      while (u_radio.strobes.size() == 0 && now_ps() < deadline) begin
+        if (!u_radio.stream_done()) deadline = now_ps() + idle_us * 1000 * 1000;
+        poll();
+      end
+      if (u_radio.strobes.size() == 0) begin
+        if (gain_cut_symbol >= 0 && expected_gain[0].symbol >= gain_cut_symbol - 1) break;
+        fail($sformatf("%s: %0d expected gain strobes never came, next code %0d for symbol %0d", label,
+                       expected_gain.size(), expected_gain[0].code, expected_gain[0].symbol));
+        break;
+      end
+      // report the first few differences, then stop comparing
+      if (u_radio.strobes[0].code != expected_gain[0].code || u_radio.strobes[0].symbol != expected_gain[0].symbol)
+      begin
+        fail($sformatf("%s: gain strobe %0d is code %0d for symbol %0d, expected code %0d for symbol %0d", label,
+                       index, u_radio.strobes[0].code, u_radio.strobes[0].symbol, expected_gain[0].code,
+                       expected_gain[0].symbol));
+        differences++;
+        if (differences >= 3) break;
+      end
+      seen_gain.push_back(expected_gain[0]);
+      seen_cycle.push_back(u_radio.strobes[0].cycle);
+      void'(u_radio.strobes.pop_front());
+      void'(expected_gain.pop_front());
+      index++;
+    end
+    if (index > 0) progress($sformatf("%s: %0d gain strobes, %0d differ from the model", label, index, differences));
+    expected_gain.delete();
+    if (differences >= 3) u_radio.strobes.delete();
+  endtask
+
+  task automatic expect_quiet(string label, longint quiet_us, bit strobes_too);
+    wait_until_ps(now_ps() + quiet_us * 1000 * 1000);
+    if (u_mac.received.size() > 0) begin
+      fail($sformatf("%s: %0d MAC bytes beyond the expected ones, first %02x", label, u_mac.received.size(),
+                     u_mac.received[0].data));
+      u_mac.received.delete();
+    end
+    if (strobes_too && u_radio.strobes.size() > 0) begin
+      fail($sformatf("%s: %0d gain strobes beyond the expected ones, first code %0d for symbol %0d", label,
+                     u_radio.strobes.size(), u_radio.strobes[0].code, u_radio.strobes[0].symbol));
+    end
+    u_radio.strobes.delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+
+  longint last_release_ps = 0;
+
+  // assert just after a core edge, so that no MAC transfer is in flight
+  bit mac_ready_in_reset = 1'b0;
+
+  task automatic core_reset_pulse(longint hold_ns, bit stop_lanes, bit clear_strobes);
+    logic [31:0] status;
+    @(posedge core_clk);
+    #1000;
+    core_rst_n = 1'b0;
+    u_radio.disturbed = 1;
+    if (stop_lanes) u_radio.stop_stream();
+    wait_ns(150);
+    reg_read(REG_STATUS, status);
+    if (status[4] !== 1'b1) fail($sformatf("STATUS bit 4 is 0 during core reset (0x%08x)", status));
+    wait_ns(150);
+
+    // let a held MAC take offers again while the core is still in reset
+    if (mac_ready_in_reset) u_mac.mode = u_mac.MODE_READY;
+    wait_until_ps(now_ps() + hold_ns * 1000 - 400000);
+    if (clear_strobes) u_radio.strobes.delete();
+    core_rst_n = 1'b1;
+    last_release_ps = now_ps();
+  endtask
+
+  // reset strobe and, unless the MAC is held, the reset record
+  task automatic expect_reset_outcome(longint release_ps, string what, bit with_record);
+    logic [7:0] bytes [$];
+    logic [31:0] status;
+    longint first_cycle;
+    longint release_cycle;
+    bit ok;
+
+    // the strobe comes by the fifth core edge after the release
+    release_cycle = (release_ps - core_first_ps) / core_period_ps + 1;
+    while (u_radio.strobes.size() == 0 && now_ps() < release_ps + 20 * core_period_ps) poll();
+    if (u_radio.strobes.size() == 0 || u_radio.strobes[0].cycle > release_cycle + 4) begin
+      fail($sformatf("%s: no gain_strobe within five core_clk cycles of the core reset release", what));
+    end else begin
+      if (u_radio.strobes[0].code != 127) begin
+        fail($sformatf("%s: first gain_strobe after core reset carries %0d, expected 127", what,
+                       u_radio.strobes[0].code));
+      end
+      void'(u_radio.strobes.pop_front());
+    end
+    if (!with_record) return;
+
+    collect_frame(300, bytes, status, first_cycle, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no status record after the core reset", what));
+      return;
+    end
+    if (bytes.size() != 0 || status_code(status) != CODE_RESET || status_count(status) != 0) begin
+      fail($sformatf("%s: first record after core reset is %0d bytes and %s, expected a RESET record", what,
+                     bytes.size(), status_text(status)));
+    end
+  endtask
+
+  // idle lanes, then a core reset with its outcome checked
+  task automatic fresh_core(string label, bit with_record);
+    if (!u_radio.stream_done()) u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    u_mac.received.delete();
+    core_reset_pulse(400, 1'b1, 1'b1);
+    expect_reset_outcome(last_release_ps, label, with_record);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // case runs
+
+  longint rate_samples = 0;
+  longint rate_window_ps = 0;
+  longint mac_count_at_start = 0;
+  longint frames_at_start = 0;
+
+  // wait until the lanes have sent a session sample
+  task automatic wait_sample(longint sample);
+    while (u_radio.next_undriven() <= sample && !u_radio.stream_done()) poll();
+  endtask
+
+  // the case's samples with its own actions at the samples it names
+  task automatic play_samples(case_t info, string label, int lead_in);
+    logic [31:0] value;
+    longint split;
+    longint drained;
+    split = info.samples;
+    if (info.sample_limit > 0 && info.sample_limit < split) split = info.sample_limit;
+    if (info.name == "reset") split = longint'(info.extra[0]);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_CASE, info.base, split, 0);
+    u_radio.start_stream(lead_in);
+    case (info.name)
+      "crc": begin
+        wait_sample(longint'(info.extra[0]));
+        reg_write(REG_ACCUM, info.extra[1]);
+        progress($sformatf("%s: ACCUM = %0d at sample %0d", label, info.extra[1], info.extra[0]));
+      end
+      "overflow": begin
+        wait_sample(longint'(info.extra[0]));
+        u_mac.mode = u_mac.MODE_READY;
+        // the full buffer drains at a byte a cycle, since nothing is written meanwhile
+        drained = u_mac.received_count;
+        repeat (520) @(posedge core_clk);
+        progress($sformatf("%s: mac_ready high from sample %0d, %0d words taken in 520 cycles", label,
+                           info.extra[0], u_mac.received_count - drained));
+        if (u_mac.received_count - drained < 512) begin
+          fail($sformatf("%s: the full buffer gave %0d words in 520 cycles with mac_ready high", label,
+                         u_mac.received_count - drained));
+        end
+      end
+      "pairing": begin
+        wait_sample(longint'(info.extra[1] + info.extra[2]) / 2);
+        reg_read(REG_ACC_PEAK, value);
+        if (value[19:0] != info.extra[0][19:0]) begin
+          fail($sformatf("%s: ACC_PEAK %0d in the steady window, model %0d", label, value[19:0], info.extra[0]));
+        end else begin
+          progress($sformatf("%s: ACC_PEAK %0d in the steady window, as the model", label, value[19:0]));
+        end
+      end
+      default: ;
+    endcase
+
+    // stop the lanes once the frames kept have reached the MAC
+    if (info.frame_limit > 0) begin
+      while (u_mac.frames_received - frames_at_start < info.frame_limit && !u_radio.stream_done()) poll();
+      u_radio.stop_stream();
+    end
+    u_radio.wait_stream_done();
+    if (info.frame_limit > 0 || info.sample_limit > 0) begin
+      gain_cut_symbol = int'(u_radio.samples_driven() / SYMBOL);
+      progress($sformatf("%s: stream cut after %0d samples", label, u_radio.samples_driven()));
+    end
+
+    // the rest after a core reset, as a new session
+    if (info.name == "reset") begin
+      progress($sformatf("%s: core reset after sample %0d, %0d bytes taken, VGA at %0d", label, split,
+                         u_mac.received_count - mac_count_at_start, u_radio.gain_for(split)));
+      if (u_radio.gain_for(split) > 117) fail($sformatf("%s: VGA not at a low gain before the core reset", label));
+      core_reset_pulse(400, 1'b0, 1'b0);
+      u_radio.clear_stream();
+      u_radio.add_segment(u_radio.SOURCE_CASE, info.base + split, info.samples - split, 0);
+      u_radio.start_stream(lead_in);
+      u_radio.wait_stream_done();
+    end
+  endtask
+
+  // one case: fresh core, programmed, every byte, strobe and status register checked
+  task automatic case_body(string name, bit fresh, bit with_writes);
+    case_t info;
+    string label;
+    logic [31:0] samples_before;
+    logic [31:0] samples_after;
+    logic [31:0] grown;
+    bit hold_mac;
+    bit cut;
+
+    label = $sformatf("case %s", name);
+    if (!u_radio.stream_done()) u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    u_radio.clear_samples();
+    load_case(name, 1'b1, info);
+    if (info.samples == 0) return;
+    progress($sformatf("%s: %0d samples (%0.2f ms), %0d MAC bytes, %0d gain strobes", label, info.samples,
+                       real'(info.samples) / 44000.0, info.mac_bytes, info.strobes));
+    cut = (info.frame_limit > 0 || info.sample_limit > 0);
+
+    // MAC held from before the reset record in the overflow case
+    hold_mac = (info.name == "overflow");
+    if (hold_mac) u_mac.mode = u_mac.MODE_HOLD;
+    if (fresh) fresh_core(label, !hold_mac);
+    if (with_writes) program_case(info);
+    wait_ns(1000);
+    reg_read(REG_SAMPLES, samples_before);
+
+    clear_expected();
+    append_expected_mac(info, 1'b0, !hold_mac);
+    if (info.frame_limit > 0) limit_expected_frames(info.frame_limit);
+    append_expected_gain(info, 1'b1);
+    mac_count_at_start = u_mac.received_count;
+    frames_at_start = u_mac.frames_received;
+    gain_cut_symbol = -1;
+    sample_cut = (info.sample_limit > 0);
+    fork
+      play_samples(info, label, info.lead_in);
+      check_mac_stream(label, 400);
+      check_gain_stream(label, 20);
+    join
+    expect_quiet(label, cut ? 20 : 100, 1'b1);
+
+    // every session sample reached the correlator
+    reg_read(REG_SAMPLES, samples_after);
+    grown = samples_after - samples_before;
+    if (info.name != "reset") begin
+      if (longint'(grown) != u_radio.samples_driven()) begin
+        fail($sformatf("%s: SAMPLES grew by %0d, %0d samples were sent", label, grown, u_radio.samples_driven()));
+      end
+      rate_samples += longint'(grown);
+      rate_window_ps += u_radio.samples_driven() * u_radio.lane_period_ps;
+    end
+    expect_reg(REG_FAULTS, 32'h0, 32'hFFFF_FFFF, {label, ": FAULTS"});
+    if (cut) check_detections(info, label);
+    else check_status_file(info, label);
+    if (info.name == "agc") check_settling(info, label);
+  endtask
+
+  // one process runs every case, so that its code exists once
+  string runner_name = "";
+  bit    runner_fresh = 0;
+  bit    runner_writes = 0;
+  int    runner_requested = 0;
+  int    runner_completed = 0;
+
+  task automatic run_case(string name, bit fresh, bit with_writes);
+    runner_name = name;
+    runner_fresh = fresh;
+    runner_writes = with_writes;
+    runner_requested++;
+    wait (runner_completed == runner_requested);
+  endtask
+
+  initial begin
+    forever begin
+      wait (runner_completed != runner_requested);
+      case_body(runner_name, runner_fresh, runner_writes);
+      runner_completed++;
+    end
+  end
+
+  // AGC settling per packet against the model's table
+  task automatic check_settling(case_t info, string label);
+    bit ok;
+    int packets;
+    packets = int'(info.extra[0]);
+    if (info.frame_limit > 0 && info.frame_limit < packets) packets = info.frame_limit;
+    read_small({CASE_DIR, "agc.settle.hex"}, 3 * packets, label, ok);
+    if (!ok) return;
+    for (int packet = 0; packet < packets; packet++) begin
+      int arrival;
+      int next_arrival;
+      int expected_settle;
+      int final_code;
+      int settle;
+      int far_symbol;
+      bit clamp;
+      longint end_cycle;
+      arrival = int'(small_words[3 * packet]);
+      expected_settle = int'(small_words[3 * packet + 1]);
+      final_code = int'(small_words[3 * packet + 2]);
+      next_arrival = (packet + 1 < packets) ? int'(small_words[3 * packet + 3]) : 32'h7FFF_FFFF;
+      end_cycle = (packet < frame_first_cycle.size()) ? frame_first_cycle[packet] : 64'h7FFF_FFFF_FFFF;
+
+      // steps of this packet up to its freeze, as the model counts them
+      far_symbol = -1;
+      settle = 0;
+      clamp = 0;
+      foreach (seen_gain[index]) begin
+        if (seen_gain[index].symbol >= arrival && seen_gain[index].symbol < next_arrival
+            && seen_cycle[index] < end_cycle) begin
+          if (seen_gain[index].code == 0 || seen_gain[index].code == 127) clamp = 1;
+          if (seen_gain[index].code - final_code > 2 || final_code - seen_gain[index].code > 2) begin
+            far_symbol = seen_gain[index].symbol;
+          end
+        end
+      end
+      if (far_symbol >= 0) begin
+        settle = -1;
+        foreach (seen_gain[index]) begin
+          if (settle < 0 && seen_gain[index].symbol > far_symbol && seen_gain[index].symbol < next_arrival
+              && seen_cycle[index] < end_cycle) begin
+            settle = seen_gain[index].symbol - arrival;
+          end
+        end
+      end
+      progress($sformatf("%s: packet %0d at symbol %0d: gain within two codes of %0d from symbol %0d (model %0d)",
+                         label, packet + 1, arrival, final_code, settle, expected_settle));
+      if (settle != expected_settle) begin
+        fail($sformatf("%s: packet %0d settles at symbol %0d, model %0d", label, packet + 1, settle,
+                       expected_settle));
+      end
+      if (clamp) fail($sformatf("%s: packet %0d: the gain reached a clamp", label, packet + 1));
+      if (settle > settle_symbol_max) settle_symbol_max = settle;
+    end
+    if (settle_symbol_max > int'(info.extra[1])) begin
+      fail($sformatf("%s: settling symbol %0d beyond the bound %0d", label, settle_symbol_max, info.extra[1]));
+    end
+  endtask
+
+  // a case again in a running core, without its reset record
+  task automatic replay_case(case_t info, string label, int lead_in, bit relaxed);
+    clear_expected();
+    append_expected_mac(info, relaxed, 1'b1);
+    if (!relaxed) append_expected_gain(info, 1'b1);
+    play_samples(info, label, lead_in);
+    check_mac_stream(label, 400);
+    if (!relaxed) check_gain_stream(label, 20);
+    expect_quiet(label, 20, !relaxed);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // steady pattern checks
+
+  // wait for a steady accumulation and compare ACC_PEAK with the pattern's power
+  task automatic steady_body(string label, int level, int target_q, int window, bit check_position,
+                             output bit paired);
+    logic [31:0] status;
+    logic [31:0] shape;
+    logic [31:0] shape_again;
+    logic [31:0] acc_peak;
+    logic [31:0] gain_value;
+    longint quiet_since;
+    int peak;
+    int peak_pos;
+    int code;
+    int step;
+    bit target_seen;
+    bit acc_seen;
+    longint since_ps;
+
+    paired = 0;
+    target_seen = (target_q < 0);
+    acc_seen = 0;
+    since_ps = now_ps();
+    for (int attempt = 0; attempt < 80 && !(target_seen && acc_seen); attempt++) begin
+      wait_symbols(2);
+      reg_read(REG_STATUS, status);
+      if (!status[0]) begin
+        if (attempt >= 6) return;
+        continue;
+      end
+      paired = 1;
+      // the whole window must lie after the event and after the last gain step
+      quiet_since = (u_radio.strobe_history.size() > 0) ? u_radio.strobe_history[$].time_ps : 0;
+      if (quiet_since < since_ps) quiet_since = since_ps;
+      if (now_ps() - quiet_since < (window + 2) * SYMBOL * u_radio.lane_period_ps) continue;
+
+      // gain held, and settled for the target in use
+      reg_read(REG_GAIN, gain_value);
+      code = int'(gain_value[6:0]);
+      if (code != u_radio.gain_for(u_radio.next_undriven())) begin
+        fail($sformatf("%s: GAIN reads %0d, the VGA holds %0d", label, code,
+                       u_radio.gain_for(u_radio.next_undriven())));
+      end
+      pattern_power(level, u_radio.linear[code], peak, peak_pos);
+      if (!target_seen) begin
+        step = agc_step_db(target_q, peak);
+        if (step > 1 || step < -1) begin
+          fail($sformatf("%s: gain held at %0d with a peak power of %0d, %0d dB from target %0d", label, code, peak,
+                         step, target_q));
+        end else begin
+          progress($sformatf("%s: gain %0d holds the peak power at %0d quarter dB, target %0d", label, code,
+                             power_quarter_db(peak), target_q));
+        end
+        target_seen = 1;
+      end
+
+      // accumulated peak over a full window
+      reg_read(REG_SHAPE, shape);
+      reg_read(REG_ACC_PEAK, acc_peak);
+      reg_read(REG_SHAPE, shape_again);
+      if (int'(shape[28:24]) < window || int'(shape_again[28:24]) < window) continue;
+      if (u_radio.strobe_history.size() > 0 && u_radio.strobe_history[$].time_ps > quiet_since) continue;
+      if (acc_peak[19:0] != 20'(window * peak)) begin
+        fail($sformatf("%s: ACC_PEAK %0d, expected %0d (window %0d, gain %0d, peak power %0d)", label, acc_peak[19:0],
+                       window * peak, window, code, peak));
+      end else if (check_position && int'(shape[13:8]) != peak_pos) begin
+        fail($sformatf("%s: accumulated peak at position %0d, expected %0d", label, shape[13:8], peak_pos));
+      end else begin
+        progress($sformatf("%s: ACC_PEAK %0d at position %0d, gain %0d: as the bench model", label, acc_peak[19:0],
+                           shape[13:8], code));
+      end
+      acc_seen = 1;
+    end
+    if (paired && !(target_seen && acc_seen)) fail($sformatf("%s: accumulation never held steady", label));
+  endtask
+
+  string steady_label = "";
+  int    steady_level = 0;
+  int    steady_target = 0;
+  int    steady_window = 0;
+  bit    steady_position = 0;
+  bit    steady_paired = 0;
+  int    steady_requested = 0;
+  int    steady_completed = 0;
+
+  task automatic check_steady(string label, int level, int target_q, int window, bit check_position,
+                              output bit paired);
+    steady_label = label;
+    steady_level = level;
+    steady_target = target_q;
+    steady_window = window;
+    steady_position = check_position;
+    steady_requested++;
+    wait (steady_completed == steady_requested);
+    paired = steady_paired;
+  endtask
+
+  initial begin
+    forever begin
+      wait (steady_completed != steady_requested);
+      steady_body(steady_label, steady_level, steady_target, steady_window, steady_position, steady_paired);
+      steady_completed++;
+    end
+  end
+
+  // pattern stream from a common start
+  task automatic start_pattern(int level, int lead_in);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_PATTERN, 0, 64'h7FFF_FFFF, level);
+    u_radio.start_stream(lead_in);
+  endtask
+
+  task automatic restart_pattern_and_check(string label, int level, int target_q, int window);
+    bit paired;
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    wait_ns(300);
+    start_pattern(level, 16);
+    check_steady(label, level, target_q, window, 1'b1, paired);
+    if (!paired) fail($sformatf("%s: lanes not paired after a common start", label));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // runs
+
+  // sustained traffic with MAC stalls
+  task automatic test_workload();
+    real rate;
+    u_mac.mode = u_mac.MODE_STALLS;
+    foreach (case_names[index]) run_case(case_names[index], 1'b1, 1'b1);
+    if (rate_window_ps > 0) begin
+      rate = real'(rate_samples) / (real'(rate_window_ps) / 1.0e6);
+      progress($sformatf("workload: %0d samples accepted in %0.3f us of traffic, MAC stalled %0d cycles",
+                         rate_samples, real'(rate_window_ps) / 1.0e6, u_mac.stall_cycles));
+      $display("FIGURE sample_rate_msps %0.2f", rate);
+    end
+  endtask
+
+  task automatic test_cases();
+    frozen_check = 1;
+    foreach (case_names[index]) run_case(case_names[index], 1'b1, 1'b1);
+    if (settle_symbol_max >= 0) $display("FIGURE gain_settle_symbol %0d", settle_symbol_max);
+  endtask
+
+  // core reset in mid-frame with an offer pending and the VGA left low
+  task automatic test_reset_core();
+    case_t info;
+    expect_byte_t expected_prefix [$];
+    int taken;
+
+    run_case(case_names[0], 1'b1, 1'b1);
+
+    u_radio.clear_samples();
+    load_case(case_names[1], 1'b1, info);
+    fresh_core("reset_core", 1'b1);
+    program_case(info);
+    wait_ns(1000);
+    clear_expected();
+    append_expected_mac(info, 1'b0, 1'b1);
+    expected_prefix = expected_mac;
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_CASE, info.base, info.samples, 0);
+    u_radio.start_stream(info.lead_in);
+
+    // stall the MAC once a dozen bytes are through
+    taken = 0;
+    while (u_mac.received.size() < 12 && !u_radio.stream_done()) poll();
+    if (u_mac.received.size() < 12) fail($sformatf("reset_core: case %s gave fewer than 12 MAC bytes", info.name));
+    u_mac.mode = u_mac.MODE_HOLD;
+    while (!u_mac.offer_pending && !u_radio.stream_done()) poll();
+    u_radio.set_vga_gain(40);
+    progress($sformatf("reset_core: core reset with %0d bytes taken and an offer pending, VGA at 40",
+                       u_mac.received.size()));
+    mac_ready_in_reset = 1'b1;
+    core_reset_pulse(400, 1'b1, 1'b1);
+    mac_ready_in_reset = 1'b0;
+    if (u_mac.withdrawn_count == 0) fail("reset_core: no MAC offer was pending at the core reset");
+
+    // bytes before the reset are a prefix of the frame
+    foreach (u_mac.received[index]) begin
+      if (index < expected_prefix.size() && u_mac.received[index].data != expected_prefix[index].data) begin
+        fail($sformatf("reset_core: byte %0d before the reset is %02x, expected %02x", index,
+                       u_mac.received[index].data, expected_prefix[index].data));
+      end
+    end
+    progress($sformatf("reset_core: %0d bytes of %s before the reset match", u_mac.received.size(), info.name));
+    u_mac.received.delete();
+    expect_reset_outcome(last_release_ps, "reset_core", 1'b1);
+    if (u_radio.gain_for(u_radio.next_undriven()) != 127) fail("reset_core: VGA not back at 127 after the reset");
+    progress("reset_core: RESET record first and gain strobe 127 after the release");
+
+    // the case again as from power-up
+    run_case(case_names[1], 1'b0, 1'b1);
+  endtask
+
+  // lane reset in mid-frame, a packet from the first edge after it, then one after a common start
+  task automatic lane_reset_case(int lane, case_t first, case_t second);
+    string label;
+    logic [7:0] bytes [$];
+    logic [31:0] status;
+    logic [31:0] faults;
+    longint first_cycle;
+    longint start;
+    bit ok;
+    expect_byte_t expected_prefix [$];
+
+    label = $sformatf("reset_lane %s", pick(lane == LANE_I, "I", "Q"));
+    fresh_core(label, 1'b1);
+    program_case(first);
+    wait_ns(1000);
+    clear_expected();
+    append_expected_mac(first, 1'b0, 1'b1);
+    expected_prefix = expected_mac;
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_CASE, first.base, first.samples, 0);
+    u_radio.start_stream(first.lead_in);
+
+    // reset one lane once a dozen bytes are through
+    while (u_mac.received.size() < 12 && !u_radio.stream_done()) poll();
+    if (u_mac.received.size() < 12) begin
+      fail($sformatf("%s: case %s gave fewer than 12 MAC bytes", label, first.name));
+      return;
+    end
+    if (lane == LANE_I) adc_i_rst_n = 1'b0;
+    else adc_q_rst_n = 1'b0;
+    u_radio.disturbed = 1;
+    u_radio.stop_stream();
+    progress($sformatf("%s: lane reset with %0d bytes taken", label, u_mac.received.size()));
+    program_case(second);
+
+    // both valids restart so that the lane's first edge after the release takes the first sample
+    u_radio.wait_stream_done();
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_CASE, second.base, second.samples, 0);
+    u_radio.start_stream(0);
+    start = u_radio.start_edge;
+    wait (u_radio.edge_count[lane] >= start - 1);
+    wait_until_ps(u_radio.lane_origin_ps + u_radio.lane_phase_ps[lane] + (start - 1) * u_radio.lane_period_ps
+                  + u_radio.lane_period_ps / 2 + 1000);
+    if (lane == LANE_I) adc_i_rst_n = 1'b1;
+    else adc_q_rst_n = 1'b1;
+    progress($sformatf("%s: lane reset released, case %s starts on the next edge", label, second.name));
+
+    // the cut frame closes with LANE_FAULT
+    collect_frame(300, bytes, status, first_cycle, ok);
+    if (!ok) begin
+      fail($sformatf("%s: no record for the frame cut by the lane reset", label));
+    end else begin
+      if (status_code(status) != CODE_LANE_FAULT || status_count(status) != bytes.size()) begin
+        fail($sformatf("%s: cut frame gave %0d bytes and %s, expected LANE_FAULT with its byte count", label,
+                       bytes.size(), status_text(status)));
+      end
+      foreach (bytes[index]) begin
+        if (index < expected_prefix.size() && bytes[index] != expected_prefix[index].data) begin
+          fail($sformatf("%s: cut frame byte %0d is %02x, expected %02x", label, index, bytes[index],
+                         expected_prefix[index].data));
+          break;
+        end
+      end
+      progress($sformatf("%s: cut frame: %0d bytes OK, %s", label, bytes.size(), status_text(status)));
+    end
+
+    // a lane released with valid high waits for a new start, so nothing comes from this packet
+    wait_symbols(20);
+    reg_read(REG_STATUS, status);
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    wait_ns(20000);
+    if (status[0] || u_mac.received.size() > 0) begin
+      fail($sformatf("%s: the packet from the first edge after the lane reset was taken (paired %0d, %0d bytes)", label,
+                     status[0], u_mac.received.size()));
+    end else begin
+      progress($sformatf("%s: the packet from the first edge after the release was not taken", label));
+    end
+    expect_quiet(label, 1, 1'b0);
+    reg_read(REG_FAULTS, faults);
+    if (faults[15:0] == 16'h0) fail($sformatf("%s: FAULTS shows no lane fault after the lane reset", label));
+
+    // next packet after a common start
+    replay_case(second, $sformatf("%s: case %s after a common start", label, second.name), 64, 1'b1);
+  endtask
+
+  task automatic test_reset_lane();
+    case_t first;
+    case_t second;
+    u_radio.clear_samples();
+    load_case(case_names[0], 1'b1, first);
+    load_case(case_names[1], 1'b1, second);
+    lane_reset_case(LANE_I, first, second);
+    lane_reset_case(LANE_Q, first, second);
+  endtask
+
+  // hclk reset alone in mid-traffic: defaults return, the first transfer after it lands, the core follows
+  task automatic hclk_sequence(int writes);
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    bit paired;
+    string label;
+    int window;
+
+    label = $sformatf("reset_hclk, %0d write%s", writes, pick(writes == 1, "", "s"));
+    fresh_core(label, 1'b1);
+    write_defaults();
+    reg_write(REG_AGC_TARGET, 32'd163);
+    window = 16;
+    if (writes == 2) begin
+      wait_ns(2000);
+      reg_write(REG_ACCUM, 32'd12);
+      window = 12;
+    end
+    wait_ns(1000);
+    start_pattern(PATTERN_LEVEL, 16);
+    check_steady({label, ": programmed"}, PATTERN_LEVEL, 163, window, 1'b1, paired);
+    if (!paired) fail({label, ": lanes not paired"});
+
+    // core reset alone: the bundle is sent again
+    core_reset_pulse(400, 1'b1, 1'b1);
+    expect_reset_outcome(last_release_ps, label, 1'b1);
+    restart_pattern_and_check({label, ": after core reset"}, PATTERN_LEVEL, 163, window);
+
+    // hresetn alone in mid-traffic, with a write that must not be taken
+    wait_ns(3170);
+    hresetn = 1'b0;
+    reg_write(REG_DETECT, 32'h0000_5A03);
+    repeat (2) @(posedge hclk);
+    #1000;
+    hresetn = 1'b1;
+    u_ahb.write_then_read(REG_ACCUM, 32'd8, value, write_error, read_error);
+    if (write_error || read_error || value !== 32'd8) begin
+      fail($sformatf("%s: first transfer after hresetn: write error %0d, read error %0d, read 0x%08x", label,
+                     write_error, read_error, value));
+    end else begin
+      progress($sformatf("%s: write and read back in the first cycles after hresetn: 0x%08x", label, value));
+    end
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {label, ": ID"});
+    expect_reg(REG_DETECT, DETECT_DEFAULT, 32'h0003_FF0F, {label, ": DETECT default"});
+    expect_reg(REG_AGC_TARGET, AGC_TARGET_DEFAULT, 32'h0000_03FF, {label, ": AGC_TARGET default"});
+    expect_reg(REG_AGC_LIMITS, AGC_LIMITS_DEFAULT, 32'h00FF_7F7F, {label, ": AGC_LIMITS default"});
+    restart_pattern_and_check({label, ": after hresetn"}, PATTERN_LEVEL, 139, 8);
+
+    // and a core reset after it
+    core_reset_pulse(400, 1'b1, 1'b1);
+    expect_reset_outcome(last_release_ps, label, 1'b1);
+    restart_pattern_and_check({label, ": core reset after hresetn"}, PATTERN_LEVEL, 139, 8);
+    expect_reg(REG_ACCUM, 32'd8, 32'h0000_001F, {label, ": ACCUM"});
+  endtask
+
+  task automatic test_reset_hclk();
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    hclk_sequence(1);
+    hclk_sequence(2);
+
+    // programmed settings in force, again after a core reset alone
+    run_case(case_names[0], 1'b1, 1'b1);
+    run_case(case_names[0], 1'b1, 1'b0);
+
+    // hresetn alone on a fresh core: the core takes the reset values
+    fresh_core("reset_hclk", 1'b1);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #1000;
+    hresetn = 1'b1;
+    u_ahb.write_then_read(REG_ACCUM, 32'd5, value, write_error, read_error);
+    if (write_error || read_error || value !== 32'd5) begin
+      fail($sformatf("reset_hclk: first transfer after hresetn: write error %0d, read error %0d, read 0x%08x",
+                     write_error, read_error, value));
+    end
+    reg_write(REG_ACCUM, ACCUM_DEFAULT);
+    expect_reg(REG_DETECT, DETECT_DEFAULT, 32'h0003_FF0F, "reset_hclk: DETECT default");
+    expect_reg(REG_AGC_TARGET, AGC_TARGET_DEFAULT, 32'h0000_03FF, "reset_hclk: AGC_TARGET default");
+    expect_reg(REG_AGC_LIMITS, AGC_LIMITS_DEFAULT, 32'h00FF_7F7F, "reset_hclk: AGC_LIMITS default");
+    run_case(case_names[1], 1'b0, 1'b0);
+  endtask
+
+  // I/Q pairing after a lane or core reset released at a given phase of the I clock
+  task automatic pairing_event(string label, int lane_reset, int release_eighth);
+    bit paired;
+    longint start;
+    if (lane_reset >= 0) begin
+      // the converter stops both valids and restarts them on the first edge after the release
+      if (lane_reset == LANE_I) adc_i_rst_n = 1'b0;
+      else adc_q_rst_n = 1'b0;
+      u_radio.disturbed = 1;
+      u_radio.stop_stream();
+      wait_until_ps(now_ps() + 5 * u_radio.lane_period_ps);
+      u_radio.wait_stream_done();
+      start_pattern(PAIRING_LEVEL, 0);
+      start = u_radio.start_edge;
+      wait (u_radio.edge_count[LANE_I] >= start - 1);
+      wait_until_ps(u_radio.lane_origin_ps + (start - 1) * u_radio.lane_period_ps
+                    + release_eighth * u_radio.lane_period_ps / 8 + 500);
+      if (lane_reset == LANE_I) adc_i_rst_n = 1'b1;
+      else adc_q_rst_n = 1'b1;
+    end else begin
+      // the converter does not see a core reset and keeps both valids high
+      @(posedge core_clk);
+      #1000;
+      core_rst_n = 1'b0;
+      u_radio.disturbed = 1;
+      wait_ns(300);
+      @(posedge adc_i_clk);
+      wait_until_ps(now_ps() + release_eighth * u_radio.lane_period_ps / 8 + 500);
+      u_radio.strobes.delete();
+      u_mac.received.delete();
+      core_rst_n = 1'b1;
+      last_release_ps = now_ps();
+      expect_reset_outcome(last_release_ps, label, 1'b1);
+    end
+
+    // paired correctly or waiting for a common start, never misaligned
+    check_steady({label, ": after the release"}, PAIRING_LEVEL, -1, 16, 1'b0, paired);
+    if (!paired) progress($sformatf("%s: lanes wait for a common start", label));
+    restart_pattern_and_check({label, ": after a common start"}, PAIRING_LEVEL, -1, 16);
+  endtask
+
+  // extra edge on the I clock with a frame following in the same session: received whole or not at all
+  task automatic extra_edge_frame(case_t info);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint offset;
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    offset = 30 * SYMBOL;
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_PATTERN, 0, offset, PAIRING_LEVEL);
+    u_radio.add_segment(u_radio.SOURCE_CASE, info.base, info.samples, 0);
+    u_radio.start_stream(16);
+    wait_symbols(8);
+    u_radio.extra_edge(LANE_I);
+    progress("pairing: extra edge on the I clock, a frame follows in the same session");
+    wait_symbols(12);
+    reg_read(REG_STATUS, status);
+    clear_expected();
+    if (status[0]) begin
+      wait_sample(offset + longint'(info.extra[1] + info.extra[2]) / 2);
+      reg_read(REG_ACC_PEAK, value);
+      if (value[19:0] != info.extra[0][19:0]) begin
+        fail($sformatf("pairing: ACC_PEAK %0d after an extra edge, model %0d", value[19:0], info.extra[0]));
+      end else begin
+        progress($sformatf("pairing: ACC_PEAK %0d after an extra edge, as the model", value[19:0]));
+      end
+      append_expected_mac(info, 1'b0, 1'b1);
+      check_mac_stream("pairing: frame after an extra edge", 400);
+    end else begin
+      progress("pairing: lanes wait for a common start after the extra edge");
+      u_radio.wait_stream_done();
+    end
+    expect_quiet("pairing: extra edge", 20, 1'b0);
+  endtask
+
+  task automatic test_pairing();
+    case_t info;
+    bit paired;
+    u_radio.clear_samples();
+    load_case(case_names[0], 1'b1, info);
+    fresh_core("pairing", 1'b1);
+    program_case(info);
+    wait_ns(1000);
+
+    // Q clock phase swept over one period
+    for (int step = 0; step < 8; step++) begin
+      u_radio.stop_stream();
+      u_radio.wait_stream_done();
+      u_radio.set_phase(LANE_Q, longint'(step) * u_radio.lane_period_ps / 8 + 700);
+      wait_ns(200);
+      start_pattern(PAIRING_LEVEL, 16);
+      check_steady($sformatf("pairing: Q clock %0d ps after I", step * u_radio.lane_period_ps / 8 + 700),
+                   PAIRING_LEVEL, -1, 16, 1'b1, paired);
+      if (!paired) fail("pairing: lanes not paired after a common start");
+    end
+
+    // resets released at several phases of the I clock
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    u_radio.set_phase(LANE_Q, 9100);
+    start_pattern(PAIRING_LEVEL, 16);
+    wait_symbols(20);
+    for (int eighth = 0; eighth < 8; eighth += 2) begin
+      pairing_event($sformatf("pairing: core reset released at %0d/8", eighth), -1, eighth);
+      pairing_event($sformatf("pairing: I lane reset released at %0d/8", eighth + 1), LANE_I, eighth + 1);
+      pairing_event($sformatf("pairing: Q lane reset released at %0d/8", eighth), LANE_Q, eighth);
+    end
+
+    // one lane clock stopped for 48 samples, an extra edge on the other
+    u_radio.stop_clock(LANE_Q, 48);
+    progress("pairing: Q clock stopped for 48 samples");
+    check_steady("pairing: Q clock stopped", PAIRING_LEVEL, -1, 16, 1'b0, paired);
+    if (paired) fail("pairing: lanes still paired after a 48-sample stop of the Q clock");
+    restart_pattern_and_check("pairing: Q clock stopped", PAIRING_LEVEL, -1, 16);
+    // the next packet decodes with the model's ACC_PEAK
+    extra_edge_frame(info);
+  endtask
+
+  // header errors and AHB error responses
+  task automatic test_crc();
+    fresh_core("crc", 1'b1);
+
+    // register read back
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "crc: ID");
+    expect_reg(REG_DETECT, DETECT_DEFAULT, 32'h0003_FF0F, "crc: DETECT");
+    expect_reg(REG_ACCUM, ACCUM_DEFAULT, 32'h0000_001F, "crc: ACCUM");
+    expect_reg(REG_AGC_TARGET, AGC_TARGET_DEFAULT, 32'h0000_03FF, "crc: AGC_TARGET");
+    expect_reg(REG_AGC_LIMITS, AGC_LIMITS_DEFAULT, 32'h00FF_7F7F, "crc: AGC_LIMITS");
+    reg_write(REG_DETECT, 32'h0002_600A);
+    expect_reg(REG_DETECT, 32'h0002_600A, 32'h0003_FF0F, "crc: DETECT read back");
+    reg_write(REG_ACCUM, 32'd0);
+    expect_reg(REG_ACCUM, 32'd0, 32'h0000_001F, "crc: ACCUM 0 reads back as written");
+    reg_write(REG_ACCUM, 32'd31);
+    expect_reg(REG_ACCUM, 32'd31, 32'h0000_001F, "crc: ACCUM 31 reads back as written");
+
+    // bits not listed read 0 and ignore writes
+    reg_write(REG_DETECT, 32'hFFFF_FFFF);
+    expect_reg(REG_DETECT, 32'h0003_FF0F, 32'hFFFF_FFFF, "crc: DETECT written with ones");
+    reg_write(REG_ACCUM, 32'hFFFF_FFFF);
+    expect_reg(REG_ACCUM, 32'h0000_001F, 32'hFFFF_FFFF, "crc: ACCUM written with ones");
+    reg_write(REG_AGC_TARGET, 32'hFFFF_FFFF);
+    expect_reg(REG_AGC_TARGET, 32'h0000_03FF, 32'hFFFF_FFFF, "crc: AGC_TARGET written with ones");
+    reg_write(REG_AGC_LIMITS, 32'hFFFF_FFFF);
+    expect_reg(REG_AGC_LIMITS, 32'h00FF_7F7F, 32'hFFFF_FFFF, "crc: AGC_LIMITS written with ones");
+    write_defaults();
+
+    // sizes other than a word
+    expect_error(1'b0, REG_ID, 3'b000);
+    expect_error(1'b0, REG_ID, 3'b001);
+    expect_error(1'b0, REG_ID, 3'b011);
+    expect_error(1'b1, REG_DETECT, 3'b000);
+    expect_error(1'b1, REG_DETECT, 3'b001);
+
+    // misaligned addresses
+    expect_error(1'b0, 12'h005, 3'b010);
+    expect_error(1'b1, 12'h00A, 3'b010);
+
+    // writes to read-only registers
+    expect_error(1'b1, REG_ID, 3'b010);
+    expect_error(1'b1, REG_STATUS, 3'b010);
+    expect_error(1'b1, REG_SAMPLES, 3'b010);
+    expect_error(1'b1, REG_ERRORS, 3'b010);
+
+    // unmapped addresses
+    expect_error(1'b0, 12'h014, 3'b010);
+    expect_error(1'b0, 12'hFFC, 3'b010);
+    expect_error(1'b1, 12'h068, 3'b010);
+    expect_reg(REG_DETECT, DETECT_DEFAULT, 32'h0003_FF0F, "crc: DETECT after refused writes");
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "crc: ID after refused writes");
+    progress($sformatf("crc: %0d AHB transfers, error responses as specified", u_ahb.transfers));
+
+    test_cases();
+  endtask
+
+  // window change at constant gain, strong decisions off until after it
+  task automatic window_change();
+    logic [31:0] packets;
+    logic [31:0] packets_before;
+    logic [31:0] shape;
+    int detections;
+
+    fresh_core("review", 1'b1);
+    write_defaults();
+    reg_write(REG_AGC_LIMITS, 32'h0012_7F7F);
+    reg_write(REG_DETECT, 32'h0001_FF06);
+    wait_ns(1000);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_ALTERNATE, 0, 30 * SYMBOL, PAIRING_LEVEL);
+    u_radio.add_segment(u_radio.SOURCE_NOISE, 0, 300 * SYMBOL, 3);
+    u_radio.start_stream(16);
+    wait_symbols(32);
+    reg_read(REG_PACKETS, packets_before);
+    reg_write(REG_ACCUM, 32'd4);
+    wait_symbols(3);
+    reg_read(REG_SHAPE, shape);
+    if (int'(shape[28:24]) > 3) fail($sformatf("review: fill %0d three symbols after a window change", shape[28:24]));
+    wait_symbols(6);
+    reg_write(REG_DETECT, DETECT_DEFAULT);
+    u_radio.wait_stream_done();
+    wait_ns(5000);
+    reg_read(REG_PACKETS, packets);
+    detections = int'(packets[31:16]) - int'(packets_before[31:16]);
+    if (packets_before[31:16] != 16'h0) begin
+      fail($sformatf("review: %0d detections on the alternating pattern", packets_before[31:16]));
+    end
+    if (detections != 0) fail($sformatf("review: %0d detections on noise after the window change", detections));
+    progress($sformatf("review: window change restarts the accumulation (fill %0d), %0d detections after it",
+                       shape[28:24], detections));
+    if (u_radio.strobe_history.size() > 0 && u_radio.strobe_history[$].time_ps > last_release_ps + 2_000_000) begin
+      fail("review: gain stepped although gain_min equals gain_max");
+    end
+    expect_quiet("review", 1, 1'b0);
+  endtask
+
+  task automatic test_review();
+    test_cases();
+    window_change();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // main
+
+  function automatic void split_cases(string text);
+    int start;
+    case_names.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > start) case_names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  int test_id = -1;
+
+  function automatic int test_number(string test);
+    case (test)
+      "workload": return 0;
+      "gain": return 1;
+      "ppm": return 2;
+      "reset_core": return 3;
+      "reset_lane": return 4;
+      "reset_hclk": return 5;
+      "pairing": return 6;
+      "noise": return 7;
+      "stalls": return 8;
+      "crc": return 9;
+      "review": return 10;
+      default: return -1;
+    endcase
+  endfunction
+
+  // figures and verdict
+  task automatic end_run();
+    if (u_radio.loop_latency_count > 0) begin
+      progress($sformatf("%0d gain steps measured, longest loop %0d cycles", u_radio.loop_latency_count,
+                         u_radio.loop_latency_max));
+      $display("FIGURE gain_loop_cycles %0d", u_radio.loop_latency_max);
+    end
+    if (failures == 0) begin
+      progress($sformatf("test %s done", test_name));
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks", failures);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (test_id == 0);
+    test_workload();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 1 || test_id == 2 || test_id == 7 || test_id == 8);
+    test_cases();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 3);
+    test_reset_core();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 4);
+    test_reset_lane();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 5);
+    test_reset_hclk();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 6);
+    test_pairing();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 9);
+    test_crc();
+    end_run();
+  end
+
+  initial begin
+    wait (test_id == 10);
+    test_review();
+    end_run();
+  end
+
+  // cases of each run, unless +cases= names others
+  function automatic string default_cases(string test);
+    case (test)
+      "workload": return "workload";
+      "gain": return "agc:f4";
+      "ppm": return "ppm_plus:f1,ppm_minus:f1";
+      "reset_core": return "reset,settings_default:f1";
+      "reset_lane": return "settings_default,pairing";
+      "reset_hclk": return "settings:f1,settings_default:f1";
+      "pairing": return "pairing";
+      "noise": return "noise:s44000";
+      "stalls": return "overflow";
+      "crc": return "crc";
+      "review": return "abandon";
+      default: return "";
+    endcase
+  endfunction
+
+  initial begin
+    string case_text;
+    void'($value$plusargs("max_failures=%d", failure_limit));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_text)) case_text = default_cases(test_name);
+    split_cases(case_text);
+    u_radio.load_gain_table({CASE_DIR, "vga_gain.hex"});
+
+    // power-up reset of every domain
+    wait_ns(300);
+    adc_i_rst_n = 1'b1;
+    adc_q_rst_n = 1'b1;
+    @(posedge hclk);
+    #1000;
+    hresetn = 1'b1;
+    wait_ns(100);
+    core_rst_n = 1'b1;
+    last_release_ps = now_ps();
+    wait_ns(400);
+    u_radio.monitor_on = 1;
+    u_mac.monitor_on = 1;
+    progress($sformatf("test %s: cases %s, core clock %0d ps", test_name, case_text, core_period_ps));
+
+    test_id = test_number(test_name);
+    if (test_id < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+  end
+
+endmodule
