@@ -1,0 +1,44 @@
+# Global placement
+source flow/kit.tcl
+open_database $build_dir/pdn.odb
+
+# Replace flops with scan flops
+# Chains are stitched by location after global placement, one clock domain a chain.
+set_dft_config -clock_mixing no_mix
+scan_replace
+global_connect
+
+# Count flops left without a scan twin
+set plain {}
+foreach cell [all_registers -cells] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^sky130_sram_|__s} $master]} {
+    lappend plain "[get_name $cell] ($master)"
+  }
+}
+puts "flops without scan: [llength $plain]"
+foreach line [lrange $plain 0 19] {
+  puts "  $line"
+}
+
+# Buffer the ports
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# Read the constraints again, since swapping a flop's master drops the exceptions on its pins
+read_constraints
+require_clean_setup
+
+# Place, timing driven
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Legalize and check, so that a macro off its grid or overlapping another stops here
+detailed_placement
+check_placement -verbose
+global_connect
+require_power_grid
+estimate_parasitics -placement
+
+# Report
+report_clock_slack "global placement"
+report_design_area
+write_db $build_dir/global_place.odb

@@ -1,0 +1,22 @@
+# Timing of one stage in one mode
+source flow/kit.tcl
+set mode $::env(MODE)
+set stage $::env(STAGE)
+
+# Open the stage with the mode's own constraints
+read_libraries
+read_db $build_dir/$stage.odb
+set_parasitics
+read_sdc constraints/$mode.sdc
+estimate_parasitics -placement
+
+# Report
+report_clock_slack "$stage, $mode mode"
+puts "\nworst endpoints"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+puts "\nworst path"
+report_checks -path_delay max -corner slow -format full -fields {fanout cap slew}
+puts "\nhold at the fast corner, ideal clocks"
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+puts "\nslew, capacitance and fanout"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
