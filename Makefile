@@ -133,7 +133,7 @@ early: $(BUILD)/$(CI_STAGE).odb
 # Every step runs, so that one failure does not hide another; the target fails if any step did.
 ci:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants || status=1; \
 	$(MAKE) $(CI_STAGE) && $(MAKE) early check || status=1; \
 	echo "ci: exit $$status"; exit $$status
 

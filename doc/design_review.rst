@@ -49,8 +49,13 @@ First review
        join pairs only matching heads, and a mismatch, an overflow or a reset
        ends the packet and waits for a common start. The integration notes
        require the converter to start both lanes on the same sample.
-     - test=pairing (I = Q = a counter, Q clock phase swept, core and lane
-       resets released at eight phases, one lane clock stopped, one extra edge)
+     - test=pairing (Q clock phase swept, core and lane resets released at
+       several phases, one lane clock stopped, one extra edge) and
+       test=reset_lane. Still open for the extra edge: a lane that captures one
+       sample twice keeps equal tags, so the skew is not flagged and lasts
+       until both valids restart together. Data and valid alone cannot tell
+       it from a clock phase, so the bench accepts either a correct decode or
+       a wait for a common start there.
    * - R3
      - No timing tracking. At 50 ppm the peak moves one sample in 455 us, so a
        1,500-byte packet at 1 Mb/s drifts 27 samples and fails after about byte
@@ -162,8 +167,8 @@ Second review
      - high
      - The gain is held from replay start until the packet ends or is
        abandoned, and no ``gain_strobe`` falls in a payload.
-     - test=agc (11 Mb/s and 5.5 Mb/s packets, no strobe between replay start
-       and the record, gain field of the record checked)
+     - Fixed. test=gain and test=review (no strobe while a frame is
+       delivered, gain field of each record checked against the model)
    * - S2
      - A detection with no SFD after it, from a reception that began after a
        frame's SFD or from a false detection. Nothing ended the search, so
@@ -173,8 +178,9 @@ Second review
        from replay start, given in the specification. The replay stops,
        detection resumes, the gain is released, nothing reaches the MAC and a
        counter records it.
-     - test=review (a frame entered after its SFD, and a forced false
-       detection, each followed by a good frame)
+     - Fixed, with the limit at 176 replay symbols (144 plus the 32 that
+       the replay starts early). test=review (reception entered after a
+       frame's SFD, followed by a good frame)
    * - S3
      - A reset of one lane while the other streamed. The join could pair new I
        samples with old Q samples, or wait for a pair that never came.
@@ -183,8 +189,9 @@ Second review
        discarded and the heads are paired only when both carry it. While
        paired, unequal start bits are a mismatch. A stale start word is dropped
        when its FIFO fills while the other is empty.
-     - test=pairing (each lane reset alone in mid-traffic, then a common
-       restart, every pair with I equal to Q)
+     - Fixed. test=reset_lane (each lane reset alone in mid-frame, the cut
+       frame closed with LANE_FAULT, the next frame after a common start
+       decoded) and test=pairing
    * - S4
      - The MAC stalled while a long frame arrived. The buffer filled, the
        frame's end was lost, and the next frame's bytes were appended to it.
@@ -193,8 +200,9 @@ Second review
        are free the rest of the frame is dropped and a BUFFER_OVERFLOW record
        with ``mac_last`` closes it. A new frame is admitted only when its
        record has room, and is otherwise dropped whole and counted.
-     - test=stalls (MAC stalls of several lengths across frame boundaries,
-       every frame closed by a record whose count matches)
+     - Fixed. test=stalls (the MAC held through an 11 Mb/s frame: the frame
+       closes with BUFFER_OVERFLOW and its own count, the next frame is
+       intact)
    * - S5
      - A core reset returned ``gain_code`` to its reset value without a strobe,
        so the VGA kept its old gain while the AGC computed from the reset
@@ -202,7 +210,8 @@ Second review
      - medium
      - After the core reset is released, one ``gain_strobe`` carries the reset
        code, and a hold-off passes before any measurement.
-     - test=resets (core reset with the VGA model at a low gain)
+     - Fixed. test=reset_core (core reset with the VGA model left at a low
+       gain: strobe 127 within five cycles of release)
    * - S6
      - The window was changed while running. The sums kept the power of the old
        window, and only entries of the new age were subtracted, so the error
@@ -211,15 +220,15 @@ Second review
      - A configuration load that changes the window restarts the accumulation,
        the sums and the fill count, as does an ``hclk`` reset that brings
        another default.
-     - test=review (window changed from 16 to 4 and back in mid-traffic, and
-       ``hresetn`` with a programmed window, against the model)
+     - Fixed. test=review (window changed at fixed gain in mid-traffic, no
+       detection on the noise after) and test=reset_hclk
 
 
 Budgets that held
 =================
 
-These were recomputed and held: the north macro row against the
-core width, the south-edge pin count and order, the 12-cycle gain loop at ss
+These were recomputed and held: the north macro row (2,457 um of the 2,980 um
+core width), the south-edge pin count and order, the 12-cycle gain loop at ss
 with scan flops, the derate and the uncertainty, the SRAM read path, the lane
 window and spread, the core clock insertion from the west-edge pin, the port
 budgets, the bandwidth of the sample and power history ports, and the replay

@@ -218,6 +218,9 @@ these obligations:
 * Start and stop valid on both lanes at the same sample.
 * Keep valid high while a packet may be on air. A common pause starts a new
   session and ends any packet being received.
+* Give each lane exactly one clock edge per sample. An extra or a missing
+  edge on one lane shifts that lane by a sample, and because each lane counts
+  its own tags, the shift is not seen until both lanes restart together.
 * After any reset that reaches a lane (``adc_*_rst_n`` or ``core_rst_n``), hold
   valid low on both lanes for at least four lane clock cycles after the reset
   pin rises, then start both lanes on the same sample. A lane released with
@@ -237,8 +240,10 @@ Gain bus
 until the next strobe. The one exception is a core reset, which returns
 ``gain_code`` to 127 without a strobe. ``gain_strobe`` is a one-cycle pulse,
 and there is at most one strobe per symbol (44 samples). After the core reset
-is released, ``gain_strobe`` is pulsed once with ``gain_code`` at 127 within five
-``core_clk`` cycles after ``core_rst_n`` rises.
+is released, ``gain_strobe`` is pulsed once with ``gain_code`` at 127. It is
+high after the third ``core_clk`` rising edge that follows the rise of
+``core_rst_n``, two edges for the reset synchronizer and one for the AGC's
+output register, when ``core_rst_n`` meets the synchronizer's setup time.
 
 ``gain_strobe`` never pulses while a packet is being received, that is, from the
 replay start until the frame's status record or the abandon of the search.

@@ -721,12 +721,18 @@ module rxfe_tb;
     longint release_cycle;
     bit ok;
 
-    // the strobe comes by the fifth core edge after the release
+    // the strobe comes at the third core edge after the release, once the reset synchronizer lets go
     release_cycle = (release_ps - core_first_ps) / core_period_ps + 1;
     while (u_radio.strobes.size() == 0 && now_ps() < release_ps + 20 * core_period_ps) poll();
-    if (u_radio.strobes.size() == 0 || u_radio.strobes[0].cycle > release_cycle + 4) begin
-      fail($sformatf("%s: no gain_strobe within five core_clk cycles of the core reset release", what));
+    if (u_radio.strobes.size() == 0) begin
+      fail($sformatf("%s: no gain_strobe within 20 core_clk cycles of the core reset release", what));
     end else begin
+      progress($sformatf("%s: reset strobe at core edge %0d after the release", what,
+                         u_radio.strobes[0].cycle - release_cycle + 1));
+      if (u_radio.strobes[0].cycle != release_cycle + 2) begin
+        fail($sformatf("%s: reset gain_strobe at core edge %0d after the release, expected edge 3", what,
+                       u_radio.strobes[0].cycle - release_cycle + 1));
+      end
       if (u_radio.strobes[0].code != 127) begin
         fail($sformatf("%s: first gain_strobe after core reset carries %0d, expected 127", what,
                        u_radio.strobes[0].code));
