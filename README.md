@@ -70,6 +70,7 @@ The sky130A PDK is read from `$PDK_ROOT`.
 | `make ci` | The test command: signoff's lock, design, bench and mutants checks, the flow through global placement, the early sign-off run on that database, and the floorplan check |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place` | One stage each; a stage is redone when the content of its inputs changes |
 | `make report`, `make image` | Placed timing in both modes, congestion, and the placement picture |
+| `scripts/xcheck.sh` | Four-state simulation in Icarus: no control output is unknown after reset (about 20 s) |
 | `python3 model/test_model.py` | Self-test of the reference model |
 | `python3 model/gen_cases.py` | Regenerates the vectors in `tests/cases/` |
 
