@@ -249,10 +249,14 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ``rxfe_clock_gate``, ``rxfe_sync`` (two flops, named ``sync_stage1_q`` and
 ``sync_stage2_q``) and ``rxfe_reset_sync``.
 
-``CCK_COLUMNS`` is a parameter of the top. It is 16 by default, and 8 and 32
-are also legal. A CCK symbol is 8 chips, or 32 samples, which is 727 ns or 58
-core cycles, so even 8 columns (8 cycles) leave a wide margin. The value that
-brings the placed cell count nearest the estimate is chosen at RTL freeze.
+``CCK_COLUMNS`` is a parameter of the top, and 8, 16 and 32 are legal. A CCK
+symbol is 8 chips, or 32 samples, which is 727 ns or 58 core cycles, so even 8
+columns (8 cycles) leave a wide margin. The block is built with 8. Each column
+costs about 1,500 cells, mostly its two exact squares, and at 16 columns the
+design synthesized to 55,920 cells against the plan's 38,000; at 8 it gives
+43,903 (run place-8col), the nearest that the legal widths allow. While
+replay catches up, a CCK symbol can start every 32 cycles, and the bank at 8
+columns answers in 24.
 
 
 Algorithms
