@@ -17,10 +17,11 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -exit
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl
+FLOW_BACKEND := $(FLOW_COMMON) flow/backend.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all kit synth floorplan pdn global_place place report image check early ci clean FORCE
-.PHONY: cts route finish signoff
+.PHONY: scan cts route finish signoff xcheck
 all: place
 
 # Hash a stage's inputs
@@ -98,10 +99,56 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 
 place: $(BUILD)/place.odb
 
-# Later stages
-# The clock trees source the constraints again with ::clock_tree_built set; routing, finishing
-# and the sign-off run follow from place.odb.
-cts route finish signoff:
+# Scan chains, stitched by location
+$(BUILD)/scan.hash: $(BUILD)/place.odb flow/scan.tcl $(FLOW_BACKEND) $(CONSTRAINTS) FORCE
+	$(call hash_inputs,$(THREADS))
+
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+scan: $(BUILD)/scan.odb
+
+# Clock trees and timing repair
+$(BUILD)/cts.hash: $(BUILD)/scan.odb flow/cts.tcl $(FLOW_BACKEND) $(CONSTRAINTS) FORCE
+	$(call hash_inputs,$(THREADS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(BUILD)/cts.odb
+
+# Routing
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl $(FLOW_BACKEND) $(CONSTRAINTS) FORCE
+	$(call hash_inputs,$(THREADS))
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+route: $(BUILD)/route.odb
+
+# Final database, views and extraction
+$(BUILD)/final.hash: $(BUILD)/route.odb flow/finish.tcl $(FLOW_BACKEND) $(CONSTRAINTS) FORCE
+	$(call hash_inputs,$(THREADS))
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+# GDS, streamed from the final DEF with the kit's views read in place
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT)/$(master).lef)
+STREAM_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+  $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
+	$(call run_stage,gds,klayout -b -rd design=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd out=$@ -r flow/stream_gds.py)
+
+finish: $(BUILD)/final.gds
+
+# Sign-off run
+signoff:
 	@echo "$@: not part of the flow yet"; exit 1
 
 # Timing of the placed design in each mode at the slow corner, and its congestion
@@ -120,6 +167,10 @@ $(BUILD)/place.png: $(BUILD)/place.odb scripts/placement_image.py
 	$(call run_stage,image,$(KLAYOUT_PYTHON) scripts/placement_image.py $(BUILD)/place.def $@)
 
 image: $(BUILD)/place.png
+
+# Four-state simulation after reset
+xcheck:
+	scripts/xcheck.sh $(BUILD)/xcheck
 
 # Floorplan and scan targets
 check: $(BUILD)/$(CI_STAGE).odb

@@ -3,12 +3,13 @@ Runs
 
 Each run below has a record beside this table. Timing is setup at
 ss_100C_1v60 in the functional mode, on core_clk, with ideal clocks and
-estimated wires until the clock trees exist. Utilization is the placed
-standard cells and macros over the core.
+estimated wires until the clock trees exist, and hold is at ff_n40C_1v95.
+Utilization is the placed standard cells and macros over the core.
 
-=========== ============= ======== ======== ======= =============== ======= =========== ==============
-Run         Stage reached WNS (ns) TNS (ns) Hold    Overflow        DRC     Utilization RTL
-=========== ============= ======== ======== ======= =============== ======= =========== ==============
-place-16col placement     +0.049   0        not run 0 (trial route) not run 45.2%       CCK_COLUMNS 16
-place-8col  placement     -0.356   -0.690   not run 0 (trial route) not run 43%         CCK_COLUMNS 8
-=========== ============= ======== ======== ======= =============== ======= =========== ==============
+=========== ============= ======== ======== ============ ================ ======= ============ ==============
+Run         Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL
+=========== ============= ======== ======== ============ ================ ======= ============ ==============
+place-16col placement     +0.049   0        not run      0 (trial route)  not run 45.2%        CCK_COLUMNS 16
+place-8col  placement     -0.356   -0.690   not run      0 (trial route)  not run 43%          CCK_COLUMNS 8
+cts-8col    clock trees   +0.071   0        -0.355 at ff 0 (global route) not run not measured CCK_COLUMNS 8
+=========== ============= ======== ======== ============ ================ ======= ============ ==============
