@@ -16,10 +16,12 @@ the six SRAMs in grey, the lane capture regions in orange and the pins in red.
 
 The design is **not signed off**. The RTL, the reference model and the
 testbench are complete, the testbench passes all eleven runs, and the flow
-reaches a placed database. Clock trees, scan stitching, routing, GDS and the
-full sign-off run are the next work. The figures below come from commit
-`7c900b2` (RTL, flow and testbench); estimates rest on placement with ideal
-clocks and on the SRAMs' typical-only views.
+reaches a placed database with stitched scan chains and clock trees. Routing,
+GDS and the full sign-off run are the next work. The bench figures come from commit
+`7c900b2`; the run figures come from the runs named, made with the RTL of that
+commit (unchanged since) and the flow scripts of commit `243c450`. Estimates
+rest on databases without extracted parasitics and on the SRAMs'
+typical-only views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -30,10 +32,10 @@ clocks and on the SRAMs' typical-only views.
 | Setup at ss, shift | slack 0 | +4.340 ns | run `place-8col` (estimate) |
 | Utilization | 45% | 43%, placed | run `place-8col`; the outline is the plan's estimate until RTL freeze |
 | Cells | 38,000 placed (plan), 76,000 synthesized at most | 43,903 synthesized, 49,934 placed | run `place-8col`, `CCK_COLUMNS` = 8 |
-| Lane spread, ss and ff | 0.5 ns or less | not measured | needs the clock trees and routing |
-| Lane clock insertion | 1.5 ns or less | not measured | needs the clock trees |
-| core_clk skew and insertion | 0.6 ns, 3.5 ns | not measured | needs the clock tree |
-| Hold at ff | slack 0 | not measured | needs the clock trees |
+| Lane spread, ss and ff | 0.5 ns or less | I 0.033 / 0.015 ns, Q 0.024 / 0.012 ns | run `cts-8col`, before routing (estimate) |
+| Lane clock insertion | 1.5 ns or less | I 1.01 ns, Q 1.03 ns at ss | run `cts-8col`, before routing (estimate) |
+| core_clk skew and insertion | 0.6 ns, 3.5 ns | 0.90 ns, 4.71 ns at ss (miss) | run `cts-8col` |
+| Hold at ff | slack 0 | -0.355 ns on core_clk, 5 endpoints (miss) | run `cts-8col`, before routing |
 | IR drop | 3% per rail | not measured | needs routing and power |
 | Gain, MAC, AHB port budgets | 5.6, 5.0, 9.0 ns | constrained; no failing port path at placement | run `place-8col` (estimate) |
 
@@ -56,8 +58,12 @@ Open:
 - The testbench runs the first frame of each ppm case only (11 Mb/s, 1,500
   bytes, at +50 and -50 ppm); the 1, 2 and 5.5 Mb/s long frames at +/-50 ppm
   run only in the model's self-test, to keep the eleven runs near 40 s.
-- Clock trees, scan chains, routing, GDS, hand-off views, the lane spread
-  script and every sign-off check after placement.
+- The core_clk tree misses its skew and insertion targets, because the tree
+  builder balances the tracker's clock gate as a macro; hold at ff misses on
+  one configuration crossing whose launching flops synthesis renamed, so the
+  exception does not select them (run `cts-8col`).
+- Routing has been started but not finished; GDS, hand-off views and every
+  sign-off check after placement are not run.
 
 ## Using it
 
@@ -69,8 +75,10 @@ The sky130A PDK is read from `$PDK_ROOT`.
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench and mutants checks, the flow through global placement, the early sign-off run on that database, and the floorplan check |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place` | One stage each; a stage is redone when the content of its inputs changes |
+| `make scan`, `make cts`, `make route`, `make finish` | Scan stitching, clock trees, routing, and the final database with its GDS |
 | `make report`, `make image` | Placed timing in both modes, congestion, and the placement picture |
-| `scripts/xcheck.sh` | Four-state simulation in Icarus: no control output is unknown after reset (about 20 s) |
+| `scripts/lane_spread.tcl` | Each lane's spread and forwarded-clock insertion at one corner (`LANE_DATABASE`, `LANE_CORNER`) |
+| `make xcheck` | Four-state simulation in Icarus: no control output is unknown after reset (about 20 s) |
 | `python3 model/test_model.py` | Self-test of the reference model |
 | `python3 model/gen_cases.py` | Regenerates the vectors in `tests/cases/` |
 
