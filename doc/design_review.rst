@@ -2,7 +2,7 @@
 Plan review
 ===========
 
-The plan was reviewed three times. The findings below came from reading
+The plan was reviewed four times. The findings below came from reading
 the plan and the requirements and working concrete cases through them: area and
 pin counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Only faults shown by a
@@ -392,6 +392,94 @@ and the repair and ECO stages.
      - clocks items of the sign-off timing check at tt
 
 
+Fourth review
+=============
+
+This review covers the lane slip check of release 1.1: the slip detection
+rule with its detection time, lane phase bound and other cases, the lane
+capture and FIFO figures, the crossings, the sample-lane obligations of the
+interface, and the RTL change (``rxfe_lane_slip`` and its use in
+``rxfe_lane_join``). The cases were worked by hand, in a cycle model of the
+capture, the pointer synchronizers and the join, in which a word that reaches a
+synchronizer within 0.1 ns before an edge may be taken at that edge or the next,
+and in Icarus on the patched lane capture, FIFO and join. The block's own lane
+differences were measured on release 1.0's final database. In the cases below,
+I edges are at 250 + 22.727\ *k* ns at the pins, and levels are given as I/Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A slip in the last samples before a common pause is not reported
+       within the stated time. Q runs 8.0 ns after I, ``core_clk`` rises at
+       5.0 ns plus multiples of 12.5 ns, and a session runs from sample 3 to
+       99 with valid low up to sample 150. The I edge of sample 96 is
+       missing. Q now leads by 14.7 ns, so each Q word is counted alone first
+       (levels 0/1) and its pop finds 1/1. Q's next word comes 8.0 ns after
+       the I word and is counted an edge later at this phase, so all three
+       pops are fresh with D = 0, and they pass I97 with Q96, I98 with Q97 and
+       I99 with Q98. Q's word 99 then waits alone while the join is paired,
+       and no pop comes to check it. The slip shows only at the next common
+       start, as a mismatch of I's start word with Q's old word, 104.9 cycles
+       after the missing edge.
+     - medium
+     - Fixed in the specification, not in the RTL. A pause comes only where
+       no packet can be on air, so no frame is lost and only the report is
+       late. The specification and the interface now state that a slip in
+       the last 11 samples before a common pause is reported at the next
+       common start. The lone-word timeout that would report it sooner would
+       also take over from the unpaired rule whenever a lane stops, which
+       changes release 1.0's faults.
+     - test=slip, case pause end (a missing I edge and an extra Q edge three
+       samples before a pause, reported at the next common start); the
+       model's self-test runs the same sessions
+   * - D2
+     - The no-fault bound used nominal periods, but the interface allows
+       jitter up to the setup uncertainties (0.7 ns on the lanes, 0.35 ns on
+       ``core_clk``). The lagging lane's word and the leading lane's next word
+       must be more than a core period and the aperture apart, which with
+       jitter leaves 22.727 - 0.7 - 12.5 - 0.35 = 9.18 ns, so 8.0 ns at the
+       pins leaves 1.18 ns for the block, not 2.2 ns. The lane phase script
+       measures 1.306 ns on release 1.0's final database at ss. In the cycle
+       model with that layout, 8.0 ns at the pins, every other lane period
+       0.7 ns short and every other core period 0.35 ns long, a slip that did
+       not happen is reported at 51 of 1,250 ``core_clk`` phases.
+     - medium
+     - Fixed. The jitter is in the derivation. The converter keeps the lanes
+       within 7.5 ns at the pins, and the block keeps 1.67 ns for its own
+       differences and the aperture, which ``make lane_phase`` checks at ss
+       and ff.
+     - ``make lane_phase`` in ``make signoff``; test=slip, drift streams at
+       7.5 ns with jitter; the model's self-test
+   * - D3
+     - The integration notes said that the four clocks need no phase
+       relation, which the new obligation contradicts. A chip that met 1.0
+       with its lanes half a sample apart (11.4 ns) loses every session with
+       1.1. On the patched RTL with Q 12.06 ns after I and ``core_clk`` rising
+       at 0.1 ns plus multiples of 12.5 ns, the start words pair with levels
+       1/1, and the pop two cycles later finds I's sample 5 already counted
+       (levels 2/1) and reports a slip.
+     - low
+     - Fixed. The integration notes give the lane phase obligation for 1.1
+       and none for 1.0, and the README lists it as a change from 1.0.
+     - reading of the integration notes and the README
+   * - D4
+     - The comment in ``rxfe_lane_slip`` said that discards are left out of
+       the drained flags because a check needs a pair in the cycle before
+       it. Most checked pops follow a cycle without a pair. In case D1 the
+       cycle before each of the three fresh pops pops nothing.
+     - low
+     - Fixed. The comment gives the reason that holds: a checked cycle never
+       follows a discard, since the join discards only while unpaired.
+     - reading of the patch
+
+
 Budgets that held
 =================
 
@@ -410,3 +498,19 @@ read-data output allows about 118 um of routed wire to its first load, a buf_2
 drives 250 um into 0.38 ns of slew at ss, and the port budgets, which count
 from the mean clock arrival, do not move with the pin, because the tree below
 its first buffer keeps its shape.
+
+For the slip check these held: the no-fault bound of 10.227 ns less the
+aperture without jitter (the cycle model gives false slips from 10.2 ns with a
+0.1 ns aperture and from 10.0 ns with 0.3 ns, and none inside, at exactly 20:11
+and at +/-50 ppm, with either resolution on each synchronizer and with in-place
+starts after pauses of one and five samples), fresh pops in normal streams
+(all 232,090 pops while paired were fresh, back-to-back pops included), the
+detection time (the worst of 6,160 slips on the patched RTL, at skews up to
++/-9.5 ns, ten ``core_clk`` phases, 0 and +50 ppm, both kinds on both lanes, was
+reported after 14.85 cycles, with at most five pairs passed one sample apart),
+slips in the first 11 samples after an unpaired or an in-place start, a slip
+with a lane reset or a mismatch, the stale-start drop, which acts only while
+unpaired, the backlog bound of 36 pops, and a pair and a fault in the same
+cycle, which reach only the counters and the packet sequencer. The written
+detection time left out the 2.65 ns from a lane pin to its synchronizer at ss,
+and now holds it (25 cycles).

@@ -219,17 +219,29 @@ these obligations:
 * Keep valid high while a packet may be on air. A common pause starts a new
   session and ends any packet being received.
 * Give each lane exactly one clock edge per sample. An extra or a missing
-  edge on one lane shifts that lane by a sample, and because each lane counts
-  its own tags, the shift is not seen until both lanes restart together.
+  edge on one lane shifts that lane by a sample (a slip). Each lane counts its
+  own tags, so the tags stay equal, and the block finds the slip from the two
+  FIFOs' fill levels instead. It reports it as a lane fault within 25
+  ``core_clk`` cycles of the extra edge at the pin, or of the time at which the
+  missing edge was due. A slip in the last 11 samples before a common pause is
+  reported at the next common start instead, as a mismatch of the start words.
+* Deliver the two forwarded edges that carry one sample to ``adc_i_clk`` and
+  ``adc_q_clk`` within 7.5 ns of each other, either lane first, with lane clock
+  jitter of 0.7 ns and ``core_clk`` jitter of 0.35 ns at most. Beyond that the
+  block can report slips that did not happen.
 * After any reset that reaches a lane (``adc_*_rst_n`` or ``core_rst_n``), hold
   valid low on both lanes for at least four lane clock cycles after the reset
   pin rises, then start both lanes on the same sample. A lane released with
   valid high waits for valid to fall and rise again before it accepts a sample.
 
 While paired, the block reports a lane fault on any of these: the heads' tags or
-start bits differ, one lane's FIFO holds 12 words while the other's is empty, or
-either lane is reset. A fault ends the packet being received, and the lanes wait
-for their next common start. Words without a start bit that arrive while the
+start bits differ, one lane's FIFO holds 12 words while the other's is empty,
+either lane is reset, or one lane has slipped. A fault ends the packet being
+received, and the lanes wait for their next common start. A slip is found at a
+pop, and the pair popped with it is still passed on. A slip while the lanes are
+unpaired, or while valid is low, has no effect and is not reported. Release 1.0
+has no slip check, and there a slip stays unseen until both lanes restart
+together. Words without a start bit that arrive while the
 lanes are unpaired are discarded and counted.
 
 

@@ -184,7 +184,8 @@ Data path
        ``rxfe_async_fifo`` write side
      - 44 MS/s a lane
    * - ``rxfe_lane_join``
-     - pops both FIFOs and pairs I with Q by start bit and tag, reports faults
+     - pops both FIFOs and pairs I with Q by start bit and tag, checks the
+       fill levels for slips (``rxfe_lane_slip``), reports faults
      - 1 sample a cycle
    * - ``rxfe_sample_history``
      - packs and writes every paired sample, replays from a given index
@@ -578,12 +579,140 @@ and goes back to unpaired in these cases:
   popped, and the start word that remains waits for its partner.
 * One FIFO holds 12 words or more while the other is empty (unpaired).
 * Either lane's read side is in reset (lane reset). This is reported once.
+* A pop shows that one lane has slipped by a sample or more (slip, below). The
+  pair popped in that cycle still goes out.
 
 Two heads that both carry a start bit with equal tags start a new session in
-place. Every new session and every fault ends the packet in progress. A slip by
-a multiple of four samples keeps the tags equal and is not detected. Such a slip
-needs missed clock edges, because an overflowing FIFO stops its lane, which the
-other lane then reports as unpaired.
+place. Every new session and every fault ends the packet in progress. The start
+bits and tags show a lane that stops or restarts on its own, and an overflowing
+FIFO stops its lane, which the other lane then reports as unpaired. A slip keeps
+the tags equal, because each lane counts its own samples, so it is found from
+the fill levels instead.
+
+Release 1.0 has no slip check. It was added as an ECO in release 1.1 (see Lane
+slip ECO).
+
+Slip detection
+--------------
+
+An extra or a missing edge on one forwarded clock adds or drops a word on that
+lane, and from then on the join would pair I with Q one sample apart. The one
+time reference that both lanes share is the pair of fill levels as the core sees
+them, each the synchronized write pointer less the read pointer.
+
+Pairs leave both FIFOs together, and every session starts with a pop of both
+start words in one cycle, in place too. From that pop on, the difference
+D = ``i_level - q_level`` counts the words of this session that one lane has
+delivered ahead of the other. Its reference is therefore zero, taken afresh at
+every session start, and nothing is learned from the first words of a session.
+A slip there is found like any other.
+
+Without a slip, D still carries the lanes' phase. Let the lane skew be the time
+from an I word's arrival at its write-pointer synchronizer to the arrival of the
+Q word of the same sample. It is the skew between the forwarded edges at the
+pins plus the block's own differences: the two lanes' clock insertion, the Gray
+pointer paths into the synchronizers, the ``core_clk`` skew between the two
+lanes' synchronizers and the synchronizer's aperture. A word is counted from the
+second ``core_clk`` edge after it reaches the synchronizer, or from the third if
+the first stage goes metastable. Only one pointer bit changes per word, so the
+synchronized pointer is either the old value or the new one. Lane words are
+22.727 ns apart, longer than a core cycle, so a lane's level rises by one word a
+cycle at most. While the lane skew is below a lane period, D is 0 or 1 (0 or -1
+when Q leads). It is 1 in a cycle where the leading lane's next word is already
+counted and the lagging lane's word is not, and the join pops in such a cycle
+only while it works off a backlog.
+
+The join checks D only at a fresh pop, that is, a pop while paired where either
+lane held no word after the previous cycle's pair, so that its word has just
+been counted. The leading lane's next word reaches its synchronizer one lane
+period less the skew after the lagging lane's word. If that gap exceeds a core
+cycle and the aperture, the two words are counted at different ``core_clk``
+edges even when the first resolves late and the second early, and D is zero at
+every fresh pop. This holds for a lane skew of up to 22.727 - 12.5 = 10.227 ns
+less the aperture. In steady operation every pop is fresh, also when two pops
+fall in consecutive cycles. Pops that work off a backlog, for example after
+pairing behind discarded words, are not checked.
+
+A slip is reported when D is not zero at a fresh pop. The pop that pairs two
+start words from the unpaired state is not checked, because the next fresh pop,
+one or two samples later, sees the same difference. The pop of an in-place start
+is checked.
+
+Detection time
+~~~~~~~~~~~~~~
+
+An extra edge gives its lane one word more, and a missing edge one word fewer.
+
+* If the lane that gains a word is the one that leads afterwards, the next fresh
+  pop finds two words on it, and D is 1 or -1 at once.
+* Otherwise the slip makes the other lane lead, by a lane period less the skew.
+  A fresh pop then sees D at -1 or 1 only when the leading lane's next word is
+  counted at the same edge as the lagging lane's word. That happens when the
+  lagging word arrives in a window of the core cycle that is 12.5 ns less the
+  skew and twice the aperture wide.
+
+At exactly 20:11 the lane edges take 11 phases against ``core_clk``, 1.136 ns
+apart (each sample moves the phase by 22.727 - 2 x 12.5 = -2.273 ns, modulo
+12.5 ns), and any 11 consecutive samples visit all of them. At +/-50 ppm the
+phases drift by less than 13 ps over 11 samples. Within the bound below the
+lane skew is 9.2 ns at most, and the window is at least 2 ns wide even with the
+clocks' jitter, so one of any 11 consecutive samples falls in it. The pattern repeats every 11 samples, so a window narrower than the
+1.136 ns spacing could be missed for good, and this is one reason for the bound
+on the lanes' phase below.
+
+A slip is reported at most 25 core cycles after the extra edge at the pin, or
+after the time at which the missing edge was due: 11 samples (20 cycles), up to
+2.7 ns from the pin to the synchronizer (ss), 3 cycles for the word to be
+counted and 1 for the fault register. With the lanes in phase it is reported at
+the first fresh pop.
+
+This needs the lanes to keep delivering after the slip. If a common pause
+begins within 11 samples of it, the last words may all pass fresh pops with D at
+zero, and the lagging lane's last word then waits alone with no pop to check
+it. The slip is then reported at the next common start, where that word meets
+the other lane's start word as a mismatch, and the new session pairs a few
+cycles later. No packet can be on air at a pause, so no frame is lost, and only
+the report comes late. A timeout on a lone word would report it sooner, but it
+would also take over from the unpaired rule whenever a lane stops, which would
+change release 1.0's faults.
+
+Lane phase
+~~~~~~~~~~
+
+The converter must deliver the forwarded edges that carry one sample to the two
+clock pins within 7.5 ns of each other, either lane first. The gap above must
+hold with the clocks' jitter too, which the interface allows up to the setup
+uncertainties (0.7 ns on the lanes, 0.35 ns on ``core_clk``). A lane period can
+then be 22.027 ns and a core cycle 12.85 ns, which leaves 9.177 ns. The pins
+take 7.5 ns of it, and the block keeps 1.67 ns for its own differences and the
+aperture. Outside the bound a fresh pop can find the leading lane's next word
+already counted, and the block can report slips that did not happen. The
+block's share is measured on the layout at ss and ff by ``make lane_phase``
+(see Lane slip ECO).
+
+Other cases
+~~~~~~~~~~~
+
+* A slip while unpaired does nothing. Words without a start bit are discarded,
+  and the next common start restarts the tags of both lanes.
+* An extra edge while valid is low writes no word.
+* A missing edge at one lane's start sample starts that lane a sample late with
+  equal tags, and the check reports it after pairing.
+* A slip while the join works off a backlog after pairing is reported once the
+  backlog is gone. The join pops one pair a cycle against 0.55 arriving, so 16
+  words take at most 36 pops.
+* Two slips that cancel can go unreported if the second comes before the first
+  is found. Pairing is right again after the second, and the samples between
+  them were paired one apart. Two slips that add are reported.
+* A lane reset in the cycle of a slip is reported as the lane reset. A tag or
+  start mismatch stops the pop, so it is reported as the mismatch. After any
+  fault the join is unpaired, and a later slip or lane reset is not reported
+  again before the next common start.
+
+A slip counts in ``lane_faults`` with the other lane faults, ends a frame in
+progress with LANE_FAULT, and leaves the lanes waiting for their next common
+start. The register map does not change, because no register gives the cause of
+any lane fault, and every cause calls for the same action.
 
 
 Tracking and replay
@@ -1058,6 +1187,90 @@ only the new and resized cells, routes every net globally again (incremental
 global routing stopped the timing repair on a database read back from disk),
 lets the detailed router reroute the nets whose pins changed, repeats the
 antenna repair, extracts again and counts again. Decap and fill go in after it.
+
+Lane slip ECO
+-------------
+
+Release 1.1 adds the slip check of I/Q pairing to release 1.0's routed and
+filled database as an ECO, without a change to the pins, the outline or any
+placed cell of 1.0. The RTL change is a patch in ``eco/`` that make applies to
+a copy of the sources, and 1.0's RTL, testbench, constraints and flow stay as
+they are, so that ``make`` still builds 1.0's database.
+
+The check needs each lane's fill level, which 1.0's netlist does not hold as a
+net, because synthesis merged the level into the logic that reads it. The ECO
+logic therefore rebuilds both levels from the FIFO pointer registers, as the
+FIFO's RTL computes them (the synchronized Gray write pointer turned to binary,
+less the read pointer). It takes ``pair_pop``, ``paired_q`` and the join's fault
+net from 1.0's netlist, and it replaces the next state of ``paired_q`` (cleared
+on a slip) and of ``fault_valid`` (set on a slip). It is synthesized alone with
+the flow's cell choices at ss. Equivalence with the synthesis of the patched
+copy holds it to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO logic
+     - Cells
+     - Area
+   * - Gray to binary, two subtractors, comparisons (xor2, xnor2, nand2, inv and
+       others)
+     - 94
+     - 515.5 um2
+   * - drained flags (sdfstp_1, the scan flop with an asynchronous set)
+     - 2
+     - 67.6 um2
+   * - total
+     - 96
+     - 583.1 um2
+
+Repair is expected to add at most four hold buffers (dlygate4sd3_1, on the scan
+links into and out of the new flops at ff) and the antenna repair at most four
+diodes, 50 um2 together. The new nets are under 60 um, and the 20 pointer bits
+each gain one pin 10 to 60 um away, so no slew buffer is expected.
+
+The ECO clears a box of fill and decap directly north of the join's
+``paired_q`` flop, between the lane I and lane Q pointer flops: 12 rows by 80
+sites (36.80 x 32.64 um), from x = 327.52 to 364.32 um and y = 206.72 to
+239.36 um. The ECO clears the 91 fill and decap cells that lie wholly inside
+it (1,023 um2). Taps, four cells of 1.0 logic and the 16 decap cells that cross
+the box's edge stay, so that no site outside the box is freed and legalization
+cannot put a new cell there. The new logic fills 57% of the cleared sites, and
+62% with every repair buffer and diode, a little above the 50% density of global
+placement, so legalization needs to move no 1.0 cell. The sites left over get
+fill and decap again.
+
+The ECO's own targets follow from this estimate. Sign-off counts neither the
+fill and decap cleared nor those put back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - ``cells_added``
+     - 96 logic, 0 to 4 buffers, 0 to 4 diodes
+     - 104 at most
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - about 98 new nets, 28 nets of 1.0 whose pins change (20 pointer bits,
+       ``pair_pop``, ``paired_q``, the fault net, the clock leaf, reset, scan
+       enable and one scan link), and neighbours that the detailed router rips
+       up
+     - 200 at most
+
+The new flops take their clock from the nearest ``core_clk`` leaf buffer. The
+ECO places the new cells in the box with every other cell locked, repairs on
+placement estimates and judges on extraction at ss and ff before and after,
+as the ECO of 1.0 does, routes every net globally again while the detailed
+router keeps the wires of nets that did not change, repeats the antenna repair,
+and fills the box again.
 
 Sign-off set-up
 ===============
