@@ -165,13 +165,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 
 finish: $(BUILD)/final.gds
 
-# Sign-off run: the signoff command on every check, then the project's own scripts
+# Sign-off run: the signoff command on every check, then the project's own scripts, for each level
+# Release 1.1's level adds its prerequisites in flow/eco1.mk.
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco1
+
 signoff: $(BUILD)/final.gds
-	THREADS=$(THREADS) SIGNOFF_RELEASE=0 scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_RELEASE=0 scripts/signoff.sh $(SIGNOFF_LEVELS)
 
 # The same run under the release bars
 release: $(BUILD)/final.gds
-	THREADS=$(THREADS) SIGNOFF_RELEASE=1 scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_RELEASE=1 scripts/signoff.sh $(SIGNOFF_LEVELS)
 
 # Timing of the placed design in each mode at the slow corner, and its congestion
 $(BUILD)/place.timing.txt: $(BUILD)/place.odb flow/report_timing.tcl flow/report_congestion.tcl $(CONSTRAINTS)
@@ -214,10 +217,15 @@ ci:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) $(CI_STAGE) && $(MAKE) early check || status=1; \
+	$(MAKE) eco1_source && signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench || status=1; \
 	echo "ci: exit $$status"; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# Release 1.1: the lane slip ECO on release 1.0's database
+include eco/source.mk
+include flow/eco1.mk
 
 # Hand-off views, from the final database and the extraction that sign-off timed
 # The inputs are checked here rather than made, so that a missing database or extraction stops the
@@ -228,7 +236,7 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEWS_DATABASE := $(BUILD)/final.odb
 VIEWS_GDS := $(BUILD)/final.gds
 VIEWS_DEF := $(BUILD)/final.def
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(notdir $(BUILD))/parasitics
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_INPUTS = $(VIEWS_DATABASE) $(VIEWS_GDS) $(VIEWS_DEF) $(VIEWS_CORNERS:%=$(SIGNOFF_PARASITICS)/%.spef)
 VIEWS_TIMING_INPUTS := $(VIEWS_WORK)/inputs.hash scripts/views.tcl flow/settings.tcl $(CONSTRAINTS)

@@ -15,3 +15,19 @@ pianette_rxfe,setup_slack_ns,0.160925
 pianette_rxfe,synth_cells,43988
 pianette_rxfe,timed_endpoints,43322
 pianette_rxfe,wire_length_um,1.97333e+06
+pianette_rxfe_eco1,bench_gain_loop_cycles,11
+pianette_rxfe_eco1,bench_gain_settle_symbol,9
+pianette_rxfe_eco1,bench_sample_rate_msps,44
+pianette_rxfe_eco1,cell_area_um2,547150
+pianette_rxfe_eco1,core_area_um2,4.37932e+06
+pianette_rxfe_eco1,die_area_um2,4.42798e+06
+pianette_rxfe_eco1,excepted_endpoints,1426
+pianette_rxfe_eco1,exceptions,13
+pianette_rxfe_eco1,hold_slack_ns,0.026129
+pianette_rxfe_eco1,max_delays_ns,12.5
+pianette_rxfe_eco1,period_ns,12.5
+pianette_rxfe_eco1,power_mw,115.68
+pianette_rxfe_eco1,setup_slack_ns,0.160925
+pianette_rxfe_eco1,synth_cells,44008
+pianette_rxfe_eco1,timed_endpoints,43332
+pianette_rxfe_eco1,wire_length_um,1.97577e+06

@@ -1,15 +1,15 @@
 #!/usr/bin/env bash
 # Full sign-off run
-# Usage: scripts/signoff.sh  (from make signoff, after the flow has written the final database and GDS)
+# Usage: scripts/signoff.sh [LEVEL...]  (from make signoff, after the flow has written each level's final
+#        database and GDS; LEVEL is a configuration's name under signoff/, pianette_rxfe by default)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BUILD_DIR:-build/pianette_rxfe}
+levels=("$@")
+if [ ${#levels[@]} -eq 0 ]; then
+  levels=(pianette_rxfe)
+fi
 threads=${THREADS:-8}
-config=signoff/pianette_rxfe.toml
-signoff_out=build/signoff/pianette_rxfe
-out=$build/signoff_scripts
-mkdir -p "$out"
 openroad_run="openroad -no_init -no_splash -exit"
 summary=()
 failed=0
@@ -20,7 +20,7 @@ step() {
   local name=$1
   local key=$2
   shift 2
-  echo "signoff: $name running, log in $out/$name.log"
+  echo "signoff: $level $name running, log in $out/$name.log"
   local start=$(date +%s)
   if "$@" > "$out/$name.log" 2>&1; then
     result=pass
@@ -33,56 +33,118 @@ step() {
     result=fail
     failed=1
   fi
-  echo "signoff: $name $result in $(( $(date +%s) - start )) s"
+  echo "signoff: $level $name $result in $(( $(date +%s) - start )) s"
   grep -E "FAIL|PASS|SIGNOFF" "$out/$name.log" | tail -3 | sed 's/^/  /'
-  summary+=("$(printf '%-18s %s' "$name" "$result")")
+  summary+=("$(printf '%-20s %-18s %s' "$level" "$name" "$result")")
 }
 
-# Check the inputs
-for file in "$build/final.odb" "$build/final.gds"; do
-  if [ ! -s "$file" ]; then
-    echo "signoff: $file is missing, so nothing can be judged"
-    exit 1
+# Sign off one level: the signoff command on every check, then the project's scripts
+# Release 1.0 keeps its build folder, design and keys. A later level builds into build/LEVEL, and
+# its project scripts' keys in signoff/pending carry its suffix (eco1_lane_spread).
+sign_off_level() {
+  level=$1
+  build=build/$level
+  config=signoff/$level.toml
+  signoff_out=build/signoff/$level
+  out=$build/signoff_scripts
+  prefix=${level#pianette_rxfe}
+  prefix=${prefix#_}
+  prefix=${prefix:+${prefix}_}
+  design=design.json
+  if [ -n "$prefix" ]; then
+    design=$build/source/design.json
   fi
-done
+  mkdir -p "$out"
 
-# Run the signoff command on every check, and record its figures
-# SIGNOFF_RELEASE=1 applies the release bars instead, under which an open item fails. A release run
-# compares its figures with the record, so it cannot write one.
-mode=(--record)
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-  mode=(--release)
+  # Check the inputs
+  for file in "$config" "$build/final.odb" "$build/final.gds" "$design"; do
+    if [ ! -s "$file" ]; then
+      echo "signoff: $file is missing, so $level cannot be judged"
+      summary+=("$(printf '%-20s %-18s %s' "$level" inputs fail)")
+      failed=1
+      return
+    fi
+  done
+
+  # Run the signoff command on every check, and record its figures
+  # SIGNOFF_RELEASE=1 applies the release bars instead, under which an open item fails. A release run
+  # compares its figures with the record, so it cannot write one.
+  local mode=(--record)
+  if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    mode=(--release)
+  fi
+  step signoff "$level:" signoff run "$config" "${mode[@]}" -j "$threads"
+
+  # Lane spread and core clock tree at each corner, on the parasitics that the signoff run extracted
+  # The flow's slow and fast corners are the kit's ss and ff.
+  declare -A kit_corner=([slow]=ss_100C_1v60 [fast]=ff_n40C_1v95)
+  for corner in slow fast; do
+    spef=$signoff_out/parasitics/${kit_corner[$corner]}.spef
+    if [ ! -s "$spef" ]; then
+      echo "signoff: $spef is missing, so the $corner corner's clock scripts cannot run"
+      summary+=("$(printf '%-20s %-18s %s' "$level" "clocks_$corner" fail)")
+      failed=1
+      continue
+    fi
+    step lane_spread_$corner ${prefix}lane_spread env LANE_DATABASE="$build/final.odb" LANE_CORNER=$corner \
+      LANE_SPEF="$spef" $openroad_run scripts/lane_spread.tcl
+    step core_clock_$corner ${prefix}core_clock env CLOCK_DATABASE="$build/final.odb" CLOCK_CORNER=$corner \
+      CLOCK_SPEF="$spef" $openroad_run scripts/core_clock.tcl
+
+    # The block's share of the lane phase bound, which the slip rule of release 1.1 brings
+    if [ -n "$prefix" ]; then
+      step lane_phase_$corner ${prefix}lane_phase env PHASE_DATABASE="$build/final.odb" PHASE_CORNER=$corner \
+        PHASE_SPEF="$spef" $openroad_run scripts/lane_phase.tcl
+    fi
+  done
+
+  # Floorplan, utilization and chains on the final database
+  step floorplan ${prefix}floorplan env CHECK_DATABASE="$build/final.odb" CHECK_STITCHED=1 \
+    $openroad_run scripts/check_floorplan.tcl
+
+  # Scan shift through every chain
+  step scan_shift ${prefix}scan_shift scripts/scan_shift.sh "$build/final.odb" "$build/scan_shift"
+
+  # Four-state simulation after reset
+  step xcheck ${prefix}xcheck scripts/xcheck.sh "$build/xcheck" "$design"
+
+  # Hand-off views from the final database and this run's extraction
+  step views ${prefix}views make -j "$threads" views BUILD="$build"
+}
+
+# Sign off each level
+# A release run writes no record, so its levels run side by side, each into a log of its own. A run
+# with --record goes level by level, since each rewrites runs/signoff.csv.
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ] && [ ${#levels[@]} -gt 1 ]; then
+  pids=()
+  for level in "${levels[@]}"; do
+    mkdir -p "build/$level"
+    rm -f "build/$level/signoff_summary.txt"
+    echo "signoff: $level running, log in build/$level/signoff.log"
+    (
+      sign_off_level "$level"
+      printf '%s\n' "${summary[@]}" > "build/$level/signoff_summary.txt"
+      exit $failed
+    ) > "build/$level/signoff.log" 2>&1 &
+    pids+=($!)
+  done
+  for index in "${!levels[@]}"; do
+    level=${levels[$index]}
+    wait "${pids[$index]}" || failed=1
+    cat "build/$level/signoff.log"
+    if [ -s "build/$level/signoff_summary.txt" ]; then
+      mapfile -t lines < "build/$level/signoff_summary.txt"
+      summary+=("${lines[@]}")
+    else
+      summary+=("$(printf '%-20s %-18s %s' "$level" summary fail)")
+      failed=1
+    fi
+  done
+else
+  for level in "${levels[@]}"; do
+    sign_off_level "$level"
+  done
 fi
-step signoff "pianette_rxfe:" signoff run "$config" "${mode[@]}" -j "$threads"
-
-# Lane spread and core clock tree at each corner, on the parasitics that the signoff run extracted
-# The flow's slow and fast corners are the kit's ss and ff.
-declare -A kit_corner=([slow]=ss_100C_1v60 [fast]=ff_n40C_1v95)
-for corner in slow fast; do
-  spef=$signoff_out/parasitics/${kit_corner[$corner]}.spef
-  if [ ! -s "$spef" ]; then
-    echo "signoff: $spef is missing, so the $corner corner's clock scripts cannot run"
-    summary+=("$(printf '%-18s %s' "clocks_$corner" fail)")
-    failed=1
-    continue
-  fi
-  step lane_spread_$corner lane_spread env LANE_DATABASE="$build/final.odb" LANE_CORNER=$corner LANE_SPEF="$spef" \
-    $openroad_run scripts/lane_spread.tcl
-  step core_clock_$corner core_clock env CLOCK_DATABASE="$build/final.odb" CLOCK_CORNER=$corner CLOCK_SPEF="$spef" \
-    $openroad_run scripts/core_clock.tcl
-done
-
-# Floorplan, utilization and chains on the final database
-step floorplan floorplan env CHECK_DATABASE="$build/final.odb" CHECK_STITCHED=1 $openroad_run scripts/check_floorplan.tcl
-
-# Scan shift through every chain
-step scan_shift scan_shift scripts/scan_shift.sh "$build/final.odb" "$build/scan_shift"
-
-# Four-state simulation after reset
-step xcheck xcheck scripts/xcheck.sh "$build/xcheck"
-
-# Hand-off views from the final database and this run's extraction
-step views views make -j "$threads" views BUILD="$build"
 
 # Summary
 echo
