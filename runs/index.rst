@@ -10,7 +10,9 @@ Utilization is the standard cells with taps and macros over the core, placed
 until route-b and routed from then on. From close-a on every run is on the
 locked outline, and the timing of a run stopped at global route is the flow's
 own, on global-route estimates after its repair rounds, and close-c's is the
-ECO's own extraction after rerouting. Close-d is the database that signed off.
+ECO's own extraction after rerouting. Close-d is the database that signed off
+as release 1.0. Eco1 is release 1.1, the lane slip ECO on close-d's final
+database, whose RTL is 1.0's with the patches in ``eco/``.
 
 =========== ============= ======== ======== ============ ================ ======= ============ ==============
 Run         Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL
@@ -25,4 +27,5 @@ close-a     global route  -0.131   -0.657   +0.051 at ff 0 (global route) not ru
 close-b     global route  -0.205   -1.036   +0.051 at ff 0 (global route) not run not measured commit 2162014
 close-c     ECO, finish   +0.211   0        +0.059 at ff 0 (global route) not run 44.5%        commit 2162014
 close-d     sign-off      +0.161   0        +0.026       0 (global route) 0       44.5%        commit 2162014
+eco1        sign-off      +0.161   0        +0.026       1 (global route) 0       44.5%        eco/, e97b118
 =========== ============= ======== ======== ============ ================ ======= ============ ==============

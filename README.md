@@ -6,7 +6,8 @@ finds packets, sets the VGA gain, removes the carrier frequency offset,
 demodulates 1, 2, 5.5 and 11 Mb/s frames and streams the bytes to the MAC. It
 is written in SystemVerilog and taken to layout in sky130hd with the project's
 own Yosys and OpenROAD scripts, at an 80 MHz core clock with six SRAM macros,
-on a die of 2,970.68 x 1,490.56 um.
+on a die of 2,970.68 x 1,490.56 um. Release 1.1 adds a check for a slipped
+converter lane, made as an ECO on release 1.0's routed database.
 
 ![Routed design](runs/images/close-d.png)
 
@@ -16,13 +17,89 @@ The picture shows the routing metals of the GDS of run `close-d` (see
 
 ## Status
 
-The design is **signed off**. It meets every target of the specification on
-run `close-d`, the routed database of the flow at commit `163af92`:
-`make signoff` gave `SIGNOFF PASS pianette_rxfe: 29 passed`, and every project
-script passed. Nothing is open, so there is no `signoff/pending`.
-The testbench figures come from the testbench of commit
-`8b9224c`, measured in the same sign-off run. Figures on the SRAMs rest on
-their typical-only views and are estimates.
+| Release | Commit | Sign-off |
+|---|---|---|
+| 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
+| 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
+
+Release 1.1 is release 1.0 with the lane slip check of the specification's
+I/Q pairing section. Its RTL, model and testbench changes are patches in
+`eco/`, applied by `make eco1_source` to a copy in the build folder, and
+`make eco1` makes its layout from release 1.0's final database with no pin,
+outline or placed cell of 1.0 changed. Release 1.0's RTL, testbench,
+constraints and flow are unchanged, so `make` still rebuilds run close-d's
+database and `make signoff` still signs it off.
+
+### Release 1.1
+
+Release 1.1 is commit `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20`. `make release` there, in a clean clone
+whose build folder began empty, gave `SIGNOFF PASS pianette_rxfe: 29 passed;
+not applicable: lock, frozen, rebuilt, levels, faults` and `SIGNOFF PASS
+pianette_rxfe_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults`,
+each with its record compared (18 of 18), and every project script passed on
+both levels. The clone was made at release 1.0's commit, built release 1.0's
+stages from the empty folder (110 minutes, with the final DEF and netlist equal
+to run close-d's), and was then moved to `e97b118`, where no 1.0 stage's inputs
+had changed, for `make release` (96 minutes: the ECO and both sign-offs side by
+side). The clone had no copy of the locked limits beside it, so the lock check
+was not applicable there; `signoff lock` in the main checkout at the same
+commit gave `LOCK PASS`. The ECO's layout is run `eco1` (`runs/eco1.rst`), and
+later commits change only documents and run records, which sign-off does not
+read.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Cells added by the ECO | 104 at most (estimate 96 to 104) | 96 | signoff frozen, run `eco1` |
+| Cells of 1.0 removed, moved | 0 | 0, 0 (none resized) | signoff frozen, run `eco1` |
+| Nets rerouted | 200 at most | 140 | signoff frozen, run `eco1` |
+| Pins, pin order, outline, placement, clock tree of 1.0 | kept | kept (2 new flops on the clock tree) | signoff frozen, run `eco1` |
+| Slip reported | within 25 core cycles | 6.3 to 8.1 cycles at the fault register in mid-frame (bench); 13.98 cycles worst in the model | bench, test=slip; model self-test |
+| No false slip | lanes within 7.5 ns at the pins with jitter | no fault in 4,840 samples at +/-50 ppm with jitter and at 20:11 | bench, test=slip |
+| Block's share of the lane phase bound | 1.67 ns | 1.296 / 0.407 ns at ss / ff | `make lane_phase` in `make release`, run `eco1` |
+| Bench | twelve runs, 40 s | twelve runs, 49 s on a quiet machine (missed; 1.0's eleven runs take 40.9 s there) | signoff bench, after run `eco1` |
+| Setup, every mode and corner | slack 0 | +0.161 ns (func, ss) | signoff slack, run `eco1` |
+| Hold, every mode and corner | slack 0 | +0.026 ns (shift, ff); +0.059 ns in func at ff | signoff slack, run `eco1` |
+| Lane spread, ss and ff | 0.5 ns or less | I 0.110 / 0.041 ns, Q 0.124 / 0.044 ns | `scripts/lane_spread.tcl`, run `eco1` |
+| Lane clock insertion, ss and ff | 1.5 ns or less | I 1.184 / 0.456 ns, Q 1.189 / 0.461 ns | `scripts/lane_spread.tcl`, run `eco1` |
+| core_clk skew, ss and ff | 0.6 ns or less | 0.388 / 0.156 ns | `scripts/core_clock.tcl`, run `eco1` |
+| core_clk insertion, ss and ff | 3.5 ns or less | 3.208 / 1.244 ns | `scripts/core_clock.tcl`, run `eco1` |
+| Utilization | 45% | 44.5% | the floorplan check, run `eco1` |
+| IR drop | 3% per rail | 0.87% | signoff ir, run `eco1` |
+| DRC, LVS, antennas | clean | 0 violations, 12 of 12, 0 nets | signoff, run `eco1` |
+| Scan shift | every chain | 8 chains, 8,251 flops, 0 mismatches | `scripts/scan_shift.sh`, run `eco1` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 in control | signoff mutants, run `eco1` |
+| Coverage | 90% of lines and branches | 99.2% and 99.2% | signoff coverage, run `eco1` |
+
+Every other figure of release 1.0 holds for 1.1 within the record's 2%
+(`runs/signoff.csv`, rows `pianette_rxfe_eco1`).
+
+Changes from release 1.0 that a user sees:
+
+- A slip, an extra or a missing edge on one forwarded lane clock, is a lane
+  fault. It counts in `lane_faults`, closes an open frame with LANE_FAULT,
+  and the lanes pair again at their next common start. A slip in the last
+  11 samples before a common pause is reported at the next common start.
+  The register map is unchanged.
+- New converter obligation: the two forwarded edges that carry one sample
+  reach the block's pins within 7.5 ns of each other. Release 1.0 asked for
+  no phase relation between the lanes. See the integration notes.
+- The two mutants that survived in 1.0 (bit 2 of the NCO phase, the status
+  acknowledge falling early) are caught from 1.1 on by assertions in the
+  patched RTL, each seen to kill its mutant in a run of its own. Sign-off's
+  mutants check reads the RTL without assertions, so its own draw still
+  lists them as survivors.
+
+### Release 1.0
+
+Release 1.0 is commit `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` (tagged
+`v1.0` where the tag is carried). Its flow builds the database of run
+`close-d`, and its `runs/signoff.csv` holds that run's record. On it,
+`make signoff` gave `SIGNOFF PASS pianette_rxfe: 29 passed`, and
+`signoff run signoff/pianette_rxfe.toml --release` gave
+`SIGNOFF PASS pianette_rxfe: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, both recorded in `runs/close-d.rst`. The release run of 1.1
+rebuilt release 1.0 from an empty build folder, and its final DEF and netlist
+equal those of run close-d.
 
 The specification estimates 38,000 placed cells. The design synthesizes to
 43,988 cells and places 49,491 (taps and fill apart, 726 antenna diodes in),
@@ -52,56 +129,46 @@ specification accepts, and each column costs about 1,500 cells.
 | Power | no target | 115.6 mW on the workload | signoff power, run `close-d` (estimate) |
 | Gain, MAC, AHB port budgets | 5.6, 5.0, 9.0 ns | met | signoff slack and sdc, run `close-d` |
 
+### Closed and open
+
 Closed: the specification, interface and integration documents, the design
-review (three rounds), the reference model and its vectors, the full RTL
-(frozen), the testbench with mutants and coverage in CI, constraints for both
-modes, the flow from RTL to GDS with its ECO stage, scan chains and their shift
-simulation, the four-state simulation, `make signoff`, `make release`, the
-hand-off views (`make views`) and `make lane_spread`. Review finding V1 is
-closed: the specification samples the power window at position 0, as the RTL
-does, and test=review (case window) covers it.
+review (four rounds, the fourth on the slip check), the reference model and
+its vectors, the full RTL of 1.0 (frozen) and the slip ECO's patches, the
+testbench with mutants and coverage in CI, the patched bench of 1.1 in CI, constraints
+for both modes, the flow from RTL to GDS with its ECO stage, the lane slip ECO
+(`make eco1`), scan chains and their shift simulation, the four-state
+simulation, `make signoff` and `make release` for both levels, the hand-off
+views (`make views`), `make lane_spread` and `make lane_phase`.
 
 Open, and not part of any target:
 
-- Two drawn mutants survive: bit 2 of the NCO phase and the status
-  acknowledge held low. `tb/README.rst` says why no port or register shows
-  them.
+- Release 1.0 keeps two surviving mutants (bit 2 of the NCO phase and the
+  status acknowledge held low). `tb/README.rst` says why no port or register
+  shows them; 1.1 catches them by assertion.
 - Review finding C7: the ECO repairs hold in the flow's view with `scan_en`
   free, not in the shift mode's own view. Sign-off times both modes, and the
-  run record lists the worst hold paths of each.
-- An extra or missing edge on one forwarded clock shifts that lane by a sample
-  without a flag until both lanes restart; the interface makes it a converter
-  obligation.
+  run records list the worst hold paths of each.
+- A slip in the last 11 samples before a common pause is reported only at the
+  next common start (review finding D1), and two slips that cancel can go
+  unreported. The specification gives the reasons.
+- The bench has no delay from a pin to a synchronizer, so the block's share
+  of the lane phase bound is played in the model's self-test only and
+  measured on the layout by `make lane_phase`.
+- The 1.1 bench takes 49 s on a quiet machine, against the 40 s asked of it.
+  Every run of the patched bench is about 15% slower than 1.0's, with or
+  without the two assertions (48 s without them), and the slip run adds 3 s.
+  1.0's bench takes 40.9 s on the same machine.
 - The bench plays the first frame of each ppm case only; the 1, 2 and 5.5 Mb/s
-  long frames at +/-50 ppm run in the model's self-test only.
-
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`, which holds this README. Its flow is
-unchanged since commit `163af92` and builds the database of run `close-d`, and
-its `runs/signoff.csv` holds that run's record (written in commit `9fd6dd7`).
-Every file that sign-off reads is as it was in the runs below. On that
-database:
-
-- `make signoff`: `SIGNOFF PASS pianette_rxfe: 29 passed; not applicable:
-  frozen, rebuilt, levels, faults, record`, with every project script passed
-  and every hand-off view built and read back.
-- `signoff run signoff/pianette_rxfe.toml --release`: `SIGNOFF PASS pianette_rxfe: 30 passed; not applicable: frozen, rebuilt,
-  levels, faults`, with the record compared (18 of 18 figures within their
-  bounds).
-
-Both are recorded in `runs/close-d.rst`. Everything that the specification
-sets a target for is closed. The open items above are not targets. The build
-folder of these runs was rebuilt stage by stage from synthesis by the
-committed flow, reusing only the kit views; a release run from an empty build
-folder has not been made.
+  long frames at +/-50 ppm run in the model's self-test only. The +/-50 ppm
+  slip streams drift 2.5 ns against `core_clk`, which plays every alignment
+  but not a whole lane sample.
 
 ## RTL freeze
 
-The RTL is frozen at commit `2162014`. A later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit. None has been
-made since. The outline that the locked limits hold was derived from run
-`route-c` in the specification's RTL freeze section.
+Release 1.0's RTL is frozen at commit `2162014` and has not changed since.
+Release 1.1 changes the design only through the patches in `eco/`, and the
+outline that the locked limits hold was derived from run `route-c` in the
+specification's RTL freeze section.
 
 ## Using it
 
@@ -114,13 +181,16 @@ results to survive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement, the early sign-off run on that database, and the floorplan check |
+| `make ci` | The test command: signoff's lock, design, bench, coverage and mutants checks, the flow through global placement, the early sign-off run on that database, the floorplan check, and the lock, design and bench checks of release 1.1's patched copy |
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place` | One stage each; a stage is redone when the content of its inputs changes |
 | `make scan`, `make cts`, `make route` | Scan stitching, clock trees, and routing with antenna repair |
 | `make eco` | The ECO on the routed database: extraction at ss and ff, repair of slew, capacitance, setup and hold, rerouting, and miss counts before and after each step |
 | `make finish` | Decap and fill, the final database, DEF, netlist and GDS |
-| `make signoff` | Builds the GDS, runs `signoff run` on every check with `--record`, then the project's scripts and `make views` (`scripts/signoff.sh`); about an hour after the flow, which takes about two and a half |
-| `make release` | The same run with signoff's release bars in place of `--record`, under which an open item fails; it compares the figures with `runs/signoff.csv` |
+| `make eco1_source` | Release 1.1's sources: copies the RTL, testbench, model and cases to `build/pianette_rxfe_eco1/source` and applies the patches in `eco/` |
+| `make eco1` | Release 1.1's layout: synthesis of the patched copy, the ECO logic mapped alone, and the ECO on release 1.0's final database (`flow/eco1.tcl`), with its own database, DEF, netlist and GDS |
+| `make signoff` | Builds both levels' GDS, then for each level runs `signoff run` on every check with `--record`, the project's scripts and `make views` (`scripts/signoff.sh`); about an hour a level after the flow, which takes about two hours |
+| `make release` | The same run with signoff's release bars in place of `--record`, under which an open item fails, both levels side by side; it compares the figures with `runs/signoff.csv` |
+| `make lane_phase BUILD=build/pianette_rxfe_eco1` | The block's share of the lane phase bound at ss and ff, on sign-off's extraction |
 | `make views` | Hand-off views from the final database and sign-off's extraction: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF and SDC, each read back once |
 | `make lane_spread` | Each lane's spread and forwarded-clock insertion at ss and ff, on sign-off's extraction |
 | `make scan_shift` | Shift simulation through every chain of the final database (about 5 minutes) |
@@ -137,11 +207,12 @@ results to survive it.
 |---|---|
 | `rtl/` | The design, one module per file; `rxfe_sine_rom.sv` is generated by `scripts/gen_sine_rom.py` |
 | `tb/` | The self-checking testbench and its notes |
+| `eco/` | Release 1.1's changes as patches to the RTL, model and testbench, and the ECO logic's source |
 | `model/` | The bit-exact reference model, transmitter and vector generator |
 | `tests/` | Vectors written by the model, and the benches of the four-state and scan shift simulations |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Synthesis, OpenROAD stage and ECO scripts |
 | `scripts/` | The project's own checks, views, pictures and kit views |
-| `signoff/` | The sign-off configuration, the locked limits and the open items |
+| `signoff/` | The sign-off configurations of both levels and their locked limits |
 | `doc/` | Specification, interface, integration notes and pin map, design review |
 | `runs/` | The run table, a record of each run that decided something, and `signoff.csv` |
