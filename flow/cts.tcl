@@ -702,6 +702,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 detailed_placement
 
+# Bring the core clock's early leaves into a window below its latest sink
+source flow/clock_balance.tcl
+
 # Time with propagated clocks and port budgets that follow the tree
 set ::clock_tree_built 1
 read_constraints

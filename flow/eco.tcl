@@ -2,6 +2,7 @@
 source flow/backend.tcl
 source flow/counts.tcl
 source flow/eco_snapshot.tcl
+source flow/sram_inputs.tcl
 set ::clock_tree_built 1
 open_database $build_dir/route.odb
 set_dont_use $repair_dont_use
@@ -69,10 +70,17 @@ estimate_parasitics -placement
 lappend eco_counts [count_misses "estimated"]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 lappend eco_counts [count_misses "repair_design"]
+buffer_far_sram_inputs eco
+estimate_parasitics -placement
+lappend eco_counts [count_misses "SRAM inputs"]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $stage_tns_percent
 lappend eco_counts [count_misses "repair_timing -setup"]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 lappend eco_counts [count_misses "repair_timing -hold"]
+if {[buffer_far_sram_inputs eco_hold]} {
+  estimate_parasitics -placement
+  lappend eco_counts [count_misses "SRAM inputs after hold"]
+}
 
 # Keep the snapshot and counts for the routing session
 set file [open $build_dir/eco_before.dict w]

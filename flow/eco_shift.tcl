@@ -1,6 +1,7 @@
 # ECO hold repair in the shift view
 source flow/backend.tcl
 source flow/counts.tcl
+source flow/sram_inputs.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $build_dir/eco_repair.odb
@@ -25,6 +26,10 @@ estimate_parasitics -placement
 set eco_counts [list [count_misses "shift, estimated"]]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 lappend eco_counts [count_misses "shift, repair -hold"]
+if {[buffer_far_sram_inputs shift_hold]} {
+  estimate_parasitics -placement
+  lappend eco_counts [count_misses "shift, SRAM inputs"]
+}
 report_hold_slack "shift"
 
 # Keep the counts for the routing session

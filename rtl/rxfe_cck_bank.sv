@@ -490,14 +490,24 @@ module rxfe_cck_bank #(
 
   logic [CAND_W-1:0] quad_best [QUADS];
 
+  // A quad's code bits above the column's lowest two name the quad, so they are constant and are put
+  // back after the register rather than held in it. Held in it, synthesis turned such a bit into a
+  // constant once the bank's enable moved into its clock gate, and the netlist then differed from the
+  // RTL's start state.
+  localparam int CODE_LSB = 22;
+  localparam int QUAD_BITS = COLUMN_BITS - 2;
+
   for (genvar quad = 0; quad < QUADS; quad++) begin : g_quad
-    logic [CAND_W-1:0] quad_q;
+    logic [CAND_W-1:0] quad_next;
+    logic [CAND_W-QUAD_BITS-1:0] quad_q;
+
+    assign quad_next = best_of_four(leaf[4*quad], leaf[4*quad+1], leaf[4*quad+2], leaf[4*quad+3]);
 
     always_ff @(posedge bank_clk[quad]) begin
-      quad_q <= best_of_four(leaf[4*quad], leaf[4*quad+1], leaf[4*quad+2], leaf[4*quad+3]);
+      quad_q <= {quad_next[CAND_W-1:CODE_LSB+COLUMN_BITS], quad_next[CODE_LSB+1:0]};
     end
 
-    assign quad_best[quad] = quad_q;
+    assign quad_best[quad] = {quad_q[CAND_W-QUAD_BITS-1:CODE_LSB+2], QUAD_BITS'(quad), quad_q[CODE_LSB+1:0]};
   end
 
   // Pick the best of four groups
