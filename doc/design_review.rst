@@ -668,13 +668,17 @@ gated RTL, with the kit's views and small timing runs.
        against 3.15 ns for the others (skew 1.48 ns), because each gate adds
        its own delay below a leaf.
      - high
-     - Open. The tree is built with every gated flop on the gate's clock,
-       so gated and ungated flops see the same number of stages. Copies in
-       place of the leaf buffers reached insertion 3.930 ns and skew
-       0.728 ns at ss (trial D), and copies in place of the buffers above the
-       leaves reach 3.758 ns and 0.784 ns (trial J), against 3.5 and 0.6 ns.
+     - Fixed on the tree stage's estimate; the routed figures stand in the
+       run that the README names. The tree is built with every gated flop on
+       the gate's clock, so gated and ungated flops see the same number of
+       stages. Copies in place of the leaf buffers reached insertion
+       3.930 ns and skew 0.728 ns at ss (trial D), and copies in place of the
+       buffers above the leaves 3.758 ns and 0.784 ns (trial J), against 3.5
+       and 0.6 ns. With ungated flops regrouped as well (trial T) and the
+       early leaves slowed into a 0.45 ns window below the latest sink, the
+       tree stage of commit ``5dd3645`` reads 3.402 ns and 0.475 ns.
      - clock tree stage log and ``scripts/core_clock.tcl`` on the clock tree
-       database (run gate-cts)
+       database (run gate-cts; commit ``5dd3645``)
    * - G9
      - Setup repair after the tree sized gate copies down to sdlclkp_1 to
        ease their enables, and such a copy took 1.9 ns to drive its leaves.
@@ -692,6 +696,38 @@ gated RTL, with the kit's views and small timing runs.
      - Fixed. The stage skips dummy loads and removes them with the leaves
        that they balanced.
      - clock tree stage log, regions found (run gate-cts, trials F and G)
+   * - G11
+     - Once the CCK bank's enable moved into its clock gate, the quad
+       register's D input for bit 2 of the column code of columns 4 to 7 was
+       the constant 1, and synthesis replaced the flop by the constant. The
+       netlist then differed from the RTL from any start state that held
+       the bit at 0: sign-off's rtl check failed on ``best_q[24]`` in run
+       gate-full.
+     - medium
+     - Fixed. The quad register no longer holds the code bits that name the
+       quad; they are put back after it as constants.
+     - sign-off's rtl check on the stitched netlist of commit ``5dd3645``
+       (scan stage), which found no failure under the pending row
+   * - G12
+     - Repair hangs some SRAM input nets on a clkbuf_2 about 200 um from
+       the pin, which its estimate passes: 12 of 288 inputs read over the
+       specification's 0.4 ns at ss on sign-off's extraction in run
+       gate-full (worst 0.588 ns). The pins face the channels between the
+       north-row SRAMs, which have no rows inside the halos, so the repeater
+       is legalized out past the macro's corner. An ECO that buffered the
+       inputs over 0.34 ns on the extraction at the pin left 7 others over
+       0.4 ns, because its own repair rebuilt their repeaters; one that put
+       a buf_4 at each pin whose driver stood over 120 um away left 12 over
+       0.4 ns (worst 0.551 ns), because the far repeaters that repair had
+       put inside the halos read as near and were legalized away later.
+     - medium
+     - Fixed in the flow: the ECO gives each SRAM input whose driver stands
+       over 120 um away a buf_8 driver (the far repeater itself, or a buf_8
+       beside the driver), after its repair and after each hold repair. The
+       figure on sign-off's extraction stands in the run that the README
+       names.
+     - ``scripts/sram_slew.tcl`` on the ECO of trial T's routed database
+       and on sign-off's extraction
 
 These were checked and held: the views' clock-pin energies (2.21, 1.50 and
 1.53 mW a pin at 80 MHz, 20.98 mW in all), the SRAM saving from the gates

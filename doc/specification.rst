@@ -1859,9 +1859,32 @@ more than 16 loads, a copy of its driver on the same input net takes each
 further group. The tree builder's dummy loads are removed with the leaves that
 they balanced.
 
+Ungated flops are regrouped the same way under clkbuf_8 copies of the buffer
+that they hung on, and each SRAM gate copy has a clkbuf_16 of its own beside
+the nearest buffer above the leaves (trial T).
+
+The early leaves are then slowed into a window below the latest sink
+(``flow/clock_balance.tcl``). The early sinks of trial T were leaves of one to
+a few flops under a clkbuf_16, which at that load is no slower than a small
+buffer; full leaves came early where their branch was short. Each leaf
+driver whose earliest sink lies more than 0.45 ns below the tree's latest
+sink at ss takes, of the clock buffers and clock delay buffers, the cell that
+brings that sink into the window with the least delay to its own latest
+sink. A leaf that its own driver can't slow enough within 0.30 ns of slew at
+its sinks takes a clock delay cell in front of the driver. A gate copy that
+drives sinks itself gets a buffer below it first. No cell is taken that
+brings a leaf's latest sink within 0.02 ns of the tree's latest, so insertion
+doesn't move. Sizing down alone made the early leaves earlier still, because
+their feed then drove less.
+
 The core clock must still meet skew 0.6 ns and insertion 3.5 ns at ss. On the
-flow's estimate after the tree (run gate-cts, trial J), this structure has 323
-copies and reaches insertion 3.758 ns and skew 0.784 ns, so it misses both.
+flow's estimate after the tree (run gate-cts, trial J), the structure without
+the ungated regrouping and the balance has 323 copies and reaches insertion
+3.758 ns and skew 0.784 ns, so it misses both. Trial T reaches 3.318 and
+0.664 ns, and routed, 3.167 and 0.630 ns on the flow's extraction. With the
+balance, the tree stage of commit ``5dd3645`` reads insertion 3.402 ns and
+skew 0.475 ns at ss on its estimate, and 1.310 and 0.219 ns at ff, after
+changing 283 leaves in the first of three rounds.
 Earlier trials of this release gated otherwise. Gates hung on the main tree
 took the register mean from 3.15 to 3.57 ns at ss. Copies that were sinks below
 the leaves clocked the gated flops at 3.68 ns on average. Copies in place of
@@ -1898,6 +1921,20 @@ nets with antenna diodes, so the flow's run-time views hold these inputs to
 0.25 ns, and ``scripts/sram_slew.tcl`` holds sign-off's extraction at ss to
 0.4 ns. The SDC can't limit a pin alone, so sign-off itself holds the address
 and mask pins, listed under ``[[timing.macro_pin]]``, to the SDC's 0.75 ns.
+
+Repair leaves some of these nets on a clkbuf_2 repeater about 200 um from the
+pin, which its estimate passes and the extraction does not: 12 of 288 inputs
+read over 0.4 ns at ss in run gate-full (worst 0.588 ns). Such pins sit on the
+side edges of the north-row SRAMs, facing the channels between them, which
+have no rows inside the halos: repair puts its repeater in the channel, and
+legalization moves it out past the macro's corner. In an ECO of trial T's
+routed database every input over 0.35 ns had its driver 150 to 225 um away,
+and none with its driver within 125 um read over 0.35 ns. The ECO therefore
+gives each SRAM input whose driver stands over 120 um from the pin a buf_8
+driver: the far repeater itself becomes a buf_8 where it drives the pin
+alone, and otherwise a buf_8 beside the driver takes the pin. It does so
+after its repair and again after each hold repair (``flow/sram_inputs.tcl``).
+A buffer added at the pin instead was legalized as far away as the repeater.
 
 
 Scan

@@ -70,14 +70,14 @@ estimate_parasitics -placement
 lappend eco_counts [count_misses "estimated"]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 lappend eco_counts [count_misses "repair_design"]
-buffer_far_sram_inputs eco
+buffer_far_sram_inputs eco $before
 estimate_parasitics -placement
 lappend eco_counts [count_misses "SRAM inputs"]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $stage_tns_percent
 lappend eco_counts [count_misses "repair_timing -setup"]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 lappend eco_counts [count_misses "repair_timing -hold"]
-if {[buffer_far_sram_inputs eco_hold]} {
+if {[buffer_far_sram_inputs eco_hold $before]} {
   estimate_parasitics -placement
   lappend eco_counts [count_misses "SRAM inputs after hold"]
 }

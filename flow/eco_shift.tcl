@@ -26,7 +26,10 @@ estimate_parasitics -placement
 set eco_counts [list [count_misses "shift, estimated"]]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 lappend eco_counts [count_misses "shift, repair -hold"]
-if {[buffer_far_sram_inputs shift_hold]} {
+set file [open $build_dir/eco_before.dict]
+set before [read $file]
+close $file
+if {[buffer_far_sram_inputs shift_hold $before]} {
   estimate_parasitics -placement
   lappend eco_counts [count_misses "shift, SRAM inputs"]
 }
