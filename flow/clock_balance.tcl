@@ -9,7 +9,12 @@
 # doesn't move. A clock gate or gate copy that drives sinks itself gets a buffer below it first. Sizing
 # down alone made the early leaves earlier still, since their feed then drove less.
 set balance_window 0.45
-set balance_slew_limit 0.30
+# Sign-off holds the register clock pins to 150 ps of slew at tt on its extraction. With a bound of
+# 0.30 ns at ss on the estimate, 587 of 8,270 pins came out over it, up to 195 ps, behind leaves sized
+# down to clkbuf_4 or to clock delay buffers (run gate-sign). Pins that the estimate gave 0.14 ns at ss
+# already read over 150 ps at tt, and the tree's own clkbuf_16 leaves read up to 0.125 ns, so a leaf
+# keeps to 0.13 ns and takes its delay from a cell in front of its driver instead.
+set balance_slew_limit 0.13
 set balance_delay_count 0
 set balance_buffer_count 0
 set balance_delays {}
@@ -129,8 +134,11 @@ proc remove_delay {name} {
 proc choose_cell {inst leaf cells floor latest slew_limit {fresh 0}} {
   set original [get_full_name [get_lib_cells -of_objects [get_cells $inst]]]
   lassign [leaf_arrivals [get_cells $leaf]] low high slew
-  set best [list $original $low $high]
-  if {$fresh || $high > $latest - 0.02 || $slew > $slew_limit} {
+  set kept [list $original $low $high]
+  set best $kept
+  # A leaf whose slew already exceeds the bound may keep it, but not worsen it
+  set slew_limit [expr {max($slew_limit, $slew)}]
+  if {$fresh || $high > $latest - 0.02} {
     set best [list "" -1e9 1e9]
   }
   foreach cell $cells {
@@ -144,8 +152,10 @@ proc choose_cell {inst leaf cells floor latest slew_limit {fresh 0}} {
   }
   if {[lindex $best 0] ne ""} {
     replace_cell [get_cells $inst] [lindex $best 0]
+    return $best
   }
-  return $best
+  replace_cell [get_cells $inst] $original
+  return [list "" [lindex $kept 1] [lindex $kept 2]]
 }
 
 proc balance_core_clock {window slew_limit} {
@@ -175,6 +185,9 @@ proc balance_core_clock {window slew_limit} {
     set original [get_full_name [get_lib_cells -of_objects $driver]]
     set before [lindex [leaf_arrivals $driver] 0]
     lassign [choose_cell $name $name $balance_cells $floor $latest $slew_limit] kept low
+    if {$kept eq ""} {
+      set kept $original
+    }
     set how [regsub {^.*__} $kept ""]
     # A leaf that its own driver can't slow enough, within the slew limit, takes a delay cell in front
     # of the driver, on a net of its own; the cell is taken out again if it brings the leaf no closer

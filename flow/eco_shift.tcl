@@ -2,6 +2,7 @@
 source flow/backend.tcl
 source flow/counts.tcl
 source flow/sram_inputs.tcl
+source flow/lane_inputs.tcl
 set ::clock_tree_built 1
 read_libraries
 read_db $build_dir/eco_repair.odb
@@ -32,6 +33,10 @@ close $file
 if {[buffer_far_sram_inputs shift_hold $before]} {
   estimate_parasitics -placement
   lappend eco_counts [count_misses "shift, SRAM inputs"]
+}
+if {[equalize_lane_inputs]} {
+  estimate_parasitics -placement
+  lappend eco_counts [count_misses "shift, lane inputs"]
 }
 report_hold_slack "shift"
 
