@@ -1095,6 +1095,13 @@ each side, so the placement of the region, not the window, decides the result.
 The lane spread script reports both figures per lane and corner from the routed
 database.
 
+Hold repair in the shift view, where the lane inputs have no input delay, puts
+a delay cell of about 1.0 ns at ss after each lane input whose capture path
+needs it in that mode. An input left without one stands that much apart from
+the rest of its lane: in run gate-sign ``adc_q_valid`` had none and the Q
+lane's spread was 1.164 ns at ss. The ECO therefore gives every input of a
+lane the cell that the others of that lane have (``flow/lane_inputs.tcl``).
+
 
 Power grid
 ==========
@@ -1870,8 +1877,11 @@ buffer; full leaves came early where their branch was short. Each leaf
 driver whose earliest sink lies more than 0.45 ns below the tree's latest
 sink at ss takes, of the clock buffers and clock delay buffers, the cell that
 brings that sink into the window with the least delay to its own latest
-sink. A leaf that its own driver can't slow enough within 0.30 ns of slew at
-its sinks takes a clock delay cell in front of the driver. A gate copy that
+sink. A leaf keeps to 0.13 ns of slew at its sinks on that estimate, or to
+its own slew where that is higher: with 0.30 ns, 587 register clock pins read
+over the 150 ps that sign-off allows at tt (run gate-sign), and the tree's own
+clkbuf_16 leaves reach 0.125 ns. A leaf that its own driver can't slow enough
+within that bound takes a clock delay cell in front of the driver. A gate copy that
 drives sinks itself gets a buffer below it first. No cell is taken that
 brings a leaf's latest sink within 0.02 ns of the tree's latest, so insertion
 doesn't move. Sizing down alone made the early leaves earlier still, because

@@ -16,7 +16,8 @@ on close-d's final database. Its RTL was 1.0's with the patches that the
 ``eco/`` folder held at that commit. Those changes are part of the RTL now.
 Gate-place and gate-cts are release 1.2's clock gating, judged on the flow's
 estimates before a full run, and gate-full is its first sign-off run, which
-failed on the rtl check and two project scripts.
+failed on the rtl check and two project scripts. Gate-sign is the second,
+which failed on the clock pins' slew and the Q lane's spread.
 
 =========== ============= ======== ======== ============ ================ ======= ============ ==============
 Run         Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL
@@ -35,4 +36,5 @@ eco1        sign-off      +0.161   0        +0.026       1 (global route) 0     
 gate-place  placement     +0.037   0        not run      not run          not run 43%          commit e858f32
 gate-cts    global route  -0.179   -0.515   +0.056 at ff 0 (global route) not run not measured commit e858f32, trial D
 gate-full   sign-off      +0.524   0        +0.058       0 (global route) 0       44.1%        commit 0bb79f0, trial J
+gate-sign   sign-off      +0.513   0        +0.080       0 (global route) 0       44.0%        commit cfae04b
 =========== ============= ======== ======== ============ ================ ======= ============ ==============

@@ -21,15 +21,15 @@ The picture shows the routing metals of the GDS of run `close-d` (see
 
 | Release | Commit | Sign-off |
 |---|---|---|
-| 1.2, clock gating | this branch | not signed off: run gate-full (`make signoff`) gave SIGNOFF FAIL on the rtl check alone, with the power goal met (77.5 mW), and the project's core clock (ss) and SRAM slew scripts failed; all three stand in `tb/pending` (see below) |
+| 1.2, clock gating | this branch | not signed off: run gate-sign (`make signoff`, commit `cfae04b`) gave SIGNOFF FAIL on the clocks check alone (clock pin slew at tt), with the power goal met (74.3 mW), and the project's lane spread script failed at ss; both stand in `tb/pending`, and their fixes (commit `68ee0db`) have had no full run yet |
 | 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
 | 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
 
-The 1.2 section's layout, timing and power figures come from run gate-full
-(`runs/gate-full.rst`): RTL of commit `0bb79f0`, clock trees of commit
-`4af214a` (trial J) and the ECO of commit `f4b2e19`. Trial T's clock tree
-figures come from run gate-cts at commit `50eed9c`, whose tree was routed but
-not signed off. The bench, coverage and mutants figures come from the same sign-off
+The 1.2 section's layout, timing and power figures come from run gate-sign
+(`runs/gate-sign.rst`): a clean clone and empty build folder, RTL and clock
+tree of commit `5dd3645` and ECO of commit `cfae04b`, 7 threads. Gate-full's
+figures (commits `0bb79f0`, `4af214a`, `f4b2e19`) stand beside them in that
+record. The bench, coverage and mutants figures come from the same sign-off
 run. The 1.1 and 1.0 figures come from the runs that their sections name.
 
 ### Release 1.2
@@ -46,28 +46,32 @@ in the RTL (53 on `core_clk` flops, 6 on `hclk` flops, 8 on SRAM ports) carry
 a flop of its unit and `scan_en` as its test enable. The flow builds the
 clock tree as if nothing were gated and then puts copies of each gate in
 place of the buffers one level above the leaves, over leaves regrouped by
-gate (`flow/cts.tcl`, the specification's Gates and the tree section). The
-ECO repairs hold in the functional view and then in the shift mode's own
-view.
+gate (`flow/cts.tcl`, the specification's Gates and the tree section), and
+slows the early leaves into a 0.45 ns window below the latest sink
+(`flow/clock_balance.tcl`). The ECO repairs hold in the functional view and
+then in the shift mode's own view, gives each SRAM input whose driver stands
+over 120 um away a buf_8 driver, and gives every input of a lane the same
+hold delay cell.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Power on the workload | 98.0 mW at most (goal in the sign-off file); estimate 76.9 mW | 77.54 mW, against 115.68 mW for 1.1 (run eco1) | sign-off's power check, run gate-full |
-| Setup and hold, every mode and corner | slack 0 or more | setup +0.524 ns (func, ss), hold +0.058 ns (func and shift, ff) | sign-off's slack check, run gate-full |
-| core_clk insertion, ss and ff | 3.5 ns or less | 3.598 / 1.371 ns (missed at ss); trial T 3.167 / 1.189 ns routed, on the flow's extraction | `scripts/core_clock.tcl` on sign-off's extraction, run gate-full; run gate-cts for trial T |
-| core_clk skew, ss and ff | 0.6 ns or less | 0.702 / 0.285 ns (missed at ss); trial T 0.630 / 0.217 ns routed, on the flow's extraction (missed at ss) | as above |
-| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | I 0.087 / 1.269 ns, Q 0.067 / 1.214 ns at ss; I 0.031 / 0.495 ns, Q 0.027 / 0.468 ns at ff | `scripts/lane_spread.tcl`, run gate-full |
-| SRAM input slew at ss | 0.4 ns | 12 of 288 inputs over, worst 0.588 ns (missed) | `scripts/sram_slew.tcl`, run gate-full |
-| Utilization, IR drop, DRC, LVS, antennas | 45%, 3%, clean | 44.1%, 0.65%, 0 violations, 12 of 12, 0 nets | sign-off, run gate-full |
-| RTL against layout | every register equal | 1 of 8,454 registers differs (`best_q[24]` of the CCK bank; cause in `tb/pending`) | sign-off's rtl check, run gate-full |
-| Scan shift, four-state simulation, views | pass | pass (shift through every chain; 5,720 output checks, 0 unknown; views read back) | `make signoff`'s project scripts, run gate-full |
-| Pin map | equal to 1.1's | equal, line for line | `make views` against the integration notes' pin map, run gate-full |
-| Bench, coverage, mutants | bench passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control | 18 of 18 items (60 s), 99.3% and 98.9%, 26 of 30 and 16 of 20 | sign-off, run gate-full |
+| Power on the workload | 98.0 mW at most (goal in the sign-off file); estimate 76.9 mW | 74.29 mW, against 115.68 mW for 1.1 (run eco1) | sign-off's power check, run gate-sign |
+| Setup and hold, every mode and corner | slack 0 or more | setup +0.513 ns (func, ss), hold +0.080 ns (func and shift, ff) | sign-off's slack check, run gate-sign |
+| Clock pin slew | 150 ps at most at tt (sign-off) | 195 ps; 587 of 8,270 pins over (missed) | sign-off's clocks check, run gate-sign |
+| core_clk insertion, ss and ff | 3.5 ns or less | 3.343 / 1.274 ns | `scripts/core_clock.tcl` on sign-off's extraction, run gate-sign |
+| core_clk skew, ss and ff | 0.6 ns or less | 0.506 / 0.213 ns | as above |
+| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | I 0.117 / 1.321 ns, Q 1.164 / 1.244 ns at ss (Q spread missed); I 0.043 / 0.511 ns, Q 0.369 / 0.482 ns at ff | `scripts/lane_spread.tcl`, run gate-sign |
+| SRAM input slew at ss | 0.4 ns | all 288 inputs within, worst 0.353 ns | `scripts/sram_slew.tcl`, run gate-sign |
+| Utilization, IR drop, DRC, LVS, antennas | 45%, 3%, clean | 44.0%, 0.64%, 0 violations, 12 of 12, 0 nets | sign-off, run gate-sign |
+| RTL against layout | every register equal | equal (rtl 7 of 7) | sign-off's rtl check, run gate-sign |
+| Scan shift, four-state simulation, views | pass | pass (shift through every chain; 5,720 output checks, 0 unknown; views read back) | `make signoff`'s project scripts, run gate-sign |
+| Pin map | equal to 1.1's | equal, line for line | `make views` against the integration notes' pin map, run gate-sign |
+| Bench, coverage, mutants | bench passes; 90% of lines and branches; 26 of 30 and 14 of 20 in control | 18 of 18 items (53 s of runs), 99.3% and 98.9%, 26 of 30 and 16 of 20 | sign-off, run gate-sign |
 
 `make release` has not been run for 1.2, so 1.2 is not signed off. The
 specification's Gate table gives each gate's flops, duty, enable budget and
 expected saving, and `doc/design_review.rst` holds the review of the gating
-(P1 to P4, G1 to G10).
+(P1 to P4, G1 to G14).
 
 #### Rebuilding 1.0 and 1.1
 
@@ -180,7 +184,9 @@ specification accepts, and each column costs about 1,500 cells.
 
 Closed: the specification, interface and integration documents, the design
 review (five rounds, the fifth on the clock gating, with review finding C7
-now fixed), the reference model and
+now fixed), the rtl check (review finding G11), the core clock's insertion and
+skew and the SRAM input slew (G8 and G12, all three passing in run gate-sign),
+the reference model and
 its vectors, the RTL with release 1.1 folded in and the clock gates of 1.2,
 the locked testbench with mutants and coverage in CI, constraints for both
 modes, the flow from RTL to GDS with its ECO stage, scan chains and their
@@ -192,19 +198,22 @@ shift simulation, the four-state simulation, `make signoff` and
 
 Open for release 1.2 (each failing item is a row of `tb/pending`):
 
-- Sign-off's rtl check fails on one register of the CCK bank in run
-  gate-full. Synthesis makes bit 24 of quad 1's candidate a constant, and
-  the RTL, started with it at 0, differs in `best_q[24]`. The fix needs a
-  change to the RTL or to synthesis and a new run.
-- The core clock tree misses insertion (3.598 ns against 3.5 ns) and skew
-  (0.702 ns against 0.6 ns) at ss on sign-off's extraction in run gate-full.
-  The flow at commit `50eed9c` (trial T) reads 3.167 and 0.630 ns at ss on
-  its own extraction after routing, so skew still misses by 0.030 ns on four
-  early sinks; that database has had no ECO or sign-off run.
-- Twelve SRAM address inputs exceed 0.4 ns of slew at ss (worst 0.588 ns),
-  each behind a clkbuf_2 repeater about 200 um from the pin.
-- No release run of 1.2 exists.
-- The bench takes 60 s in run gate-full against the 40 s asked of it. The cause is in
+- Sign-off's clocks check fails in run gate-sign: 587 of 8,270 register
+  clock pins exceed 150 ps of slew at tt (worst 195 ps), behind leaves that
+  the clock balance step sized down. Commit `68ee0db` holds the leaves to
+  the slew of the tree's own leaves and takes the delay from a cell in front
+  of the leaf driver (review finding G13); its clock tree stage reads no leaf
+  over 0.127 ns at ss on the estimate and a skew of 0.462 ns, but it has had
+  no full run.
+- The Q lane's spread is 1.164 ns at ss in run gate-sign: the ECO's shift-view
+  hold repair left `adc_q_valid` without the 1.0 ns delay cell that the other
+  Q inputs got. Commit `68ee0db` gives every input of a lane the same cell
+  (review finding G14); it has had no full run.
+- No release run of 1.2 exists. The next step is `make signoff THREADS=7`
+  from a clean clone of this branch, then, with its `runs/signoff.csv`
+  committed, `make release THREADS=7` from a clean clone with an empty build
+  folder (about three hours each on this machine).
+- The bench takes 53 s in run gate-sign (60 s in gate-full) against the 40 s asked of it. The cause is in
   the locked bench's wait loops and in the gated SRAM models' extra events,
   not in a wide always_comb of the RTL; `tb/README.rst` gives the
   measurement.
