@@ -735,12 +735,11 @@ gated RTL, with the kit's views and small timing runs.
        then read over the 150 ps allowed at tt, up to 195 ps; pins at
        0.14 ns on the estimate already read over 150 ps.
      - high
-     - Fixed in the flow, not yet in a full run: each leaf keeps to 0.13 ns
-       at ss on the estimate (the tree's own clkbuf_16 leaves reach
-       0.125 ns), or to its own slew where that is higher, and takes its
-       delay from a cell in front of its driver.
-     - sign-off's clocks check, run gate-sign; sink slews of the clock tree
-       stage of commit ``68ee0db``
+     - Fixed in the flow: each leaf keeps to 0.13 ns at ss on the estimate
+       (the tree's own clkbuf_16 leaves reach 0.125 ns), or to its own slew
+       where that is higher, and takes its delay from a cell in front of its
+       driver. Run gate-fix reads 134.7 ps; no full run yet.
+     - sign-off's clocks check, runs gate-sign and gate-fix
    * - G14
      - The ECO's hold repair in the shift view puts a 1.0 ns delay cell
        after each lane input whose capture path needs it in that mode. In
@@ -748,11 +747,12 @@ gated RTL, with the kit's views and small timing runs.
        then stood 1.164 ns from the other Q inputs at ss, against the
        specification's 0.5 ns spread.
      - high
-     - Fixed in the flow, not yet in a full run: after that repair, every
-       input of a lane that lacks the delay cell that others of its lane
-       have gets the same cell after its pin.
-     - ``scripts/lane_spread.tcl`` on sign-off's extraction, run gate-sign;
-       the ECO step on that run's shift database added the one cell
+     - Fixed in the flow: after that repair, every input of a lane that
+       lacks the delay cell that others of its lane have gets the same cell
+       after its pin. Run gate-fix reads a Q spread of 0.121 ns at ss; no
+       full run yet.
+     - ``scripts/lane_spread.tcl`` on sign-off's extraction, runs gate-sign
+       and gate-fix
 
 These were checked and held: the views' clock-pin energies (2.21, 1.50 and
 1.53 mW a pin at 80 MHz, 20.98 mW in all), the SRAM saving from the gates

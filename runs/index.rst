@@ -17,7 +17,9 @@ on close-d's final database. Its RTL was 1.0's with the patches that the
 Gate-place and gate-cts are release 1.2's clock gating, judged on the flow's
 estimates before a full run, and gate-full is its first sign-off run, which
 failed on the rtl check and two project scripts. Gate-sign is the second,
-which failed on the clock pins' slew and the Q lane's spread.
+which failed on the clock pins' slew and the Q lane's spread. Gate-fix ran
+the fixes from the clock tree stage on and signed off only part of the
+checks.
 
 =========== ============= ======== ======== ============ ================ ======= ============ ==============
 Run         Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL
@@ -37,4 +39,5 @@ gate-place  placement     +0.037   0        not run      not run          not ru
 gate-cts    global route  -0.179   -0.515   +0.056 at ff 0 (global route) not run not measured commit e858f32, trial D
 gate-full   sign-off      +0.524   0        +0.058       0 (global route) 0       44.1%        commit 0bb79f0, trial J
 gate-sign   sign-off      +0.513   0        +0.080       0 (global route) 0       44.0%        commit cfae04b
+gate-fix    part sign-off +0.591   0        +0.069       0 (global route) not run not measured commit 68ee0db
 =========== ============= ======== ======== ============ ================ ======= ============ ==============

@@ -21,7 +21,7 @@ The picture shows the routing metals of the GDS of run `close-d` (see
 
 | Release | Commit | Sign-off |
 |---|---|---|
-| 1.2, clock gating | this branch | not signed off: run gate-sign (`make signoff`, commit `cfae04b`) gave SIGNOFF FAIL on the clocks check alone (clock pin slew at tt), with the power goal met (74.3 mW), and the project's lane spread script failed at ss; both stand in `tb/pending`, and their fixes (commit `68ee0db`) have had no full run yet |
+| 1.2, clock gating | this branch | not signed off: run gate-sign (`make signoff`, commit `cfae04b`) gave SIGNOFF FAIL on the clocks check alone (clock pin slew at tt), with the power goal met (74.3 mW), and the project's lane spread script failed at ss; the fixes (commit `68ee0db`) pass both in run gate-fix, which ran from the clock tree stage on and signed off only the clocks, slack, electrical and power checks; no full run or `make release` of them exists |
 | 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
 | 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
 
@@ -29,7 +29,9 @@ The 1.2 section's layout, timing and power figures come from run gate-sign
 (`runs/gate-sign.rst`): a clean clone and empty build folder, RTL and clock
 tree of commit `5dd3645` and ECO of commit `cfae04b`, 7 threads. Gate-full's
 figures (commits `0bb79f0`, `4af214a`, `f4b2e19`) stand beside them in that
-record. The bench, coverage and mutants figures come from the same sign-off
+record. Where a row names run gate-fix (`runs/gate-fix.rst`), the figure
+comes from commit `68ee0db`, run from the clock tree stage on from
+gate-sign's scan database with part of sign-off. The bench, coverage and mutants figures come from the same sign-off
 run. The 1.1 and 1.0 figures come from the runs that their sections name.
 
 ### Release 1.2
@@ -57,10 +59,10 @@ hold delay cell.
 |---|---|---|---|
 | Power on the workload | 98.0 mW at most (goal in the sign-off file); estimate 76.9 mW | 74.29 mW, against 115.68 mW for 1.1 (run eco1) | sign-off's power check, run gate-sign |
 | Setup and hold, every mode and corner | slack 0 or more | setup +0.513 ns (func, ss), hold +0.080 ns (func and shift, ff) | sign-off's slack check, run gate-sign |
-| Clock pin slew | 150 ps at most at tt (sign-off) | 195 ps; 587 of 8,270 pins over (missed) | sign-off's clocks check, run gate-sign |
+| Clock pin slew | 150 ps at most at tt (sign-off) | gate-sign 195 ps, 587 of 8,270 pins over (missed); gate-fix 134.7 ps | sign-off's clocks check, runs gate-sign and gate-fix |
 | core_clk insertion, ss and ff | 3.5 ns or less | 3.343 / 1.274 ns | `scripts/core_clock.tcl` on sign-off's extraction, run gate-sign |
 | core_clk skew, ss and ff | 0.6 ns or less | 0.506 / 0.213 ns | as above |
-| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | I 0.117 / 1.321 ns, Q 1.164 / 1.244 ns at ss (Q spread missed); I 0.043 / 0.511 ns, Q 0.369 / 0.482 ns at ff | `scripts/lane_spread.tcl`, run gate-sign |
+| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | gate-sign: I 0.117 / 1.321 ns, Q 1.164 / 1.244 ns at ss (Q spread missed); I 0.043 / 0.511 ns, Q 0.369 / 0.482 ns at ff. gate-fix: I 0.107 / 1.319 ns, Q 0.121 / 1.247 ns at ss; I 0.038 / 0.509 ns, Q 0.052 / 0.484 ns at ff | `scripts/lane_spread.tcl` on sign-off's extraction, runs gate-sign and gate-fix |
 | SRAM input slew at ss | 0.4 ns | all 288 inputs within, worst 0.353 ns | `scripts/sram_slew.tcl`, run gate-sign |
 | Utilization, IR drop, DRC, LVS, antennas | 45%, 3%, clean | 44.0%, 0.64%, 0 violations, 12 of 12, 0 nets | sign-off, run gate-sign |
 | RTL against layout | every register equal | equal (rtl 7 of 7) | sign-off's rtl check, run gate-sign |
@@ -196,19 +198,19 @@ shift simulation, the four-state simulation, `make signoff` and
 `scripts/gate_table.py`, `scripts/power_breakdown.py` and
 `scripts/sram_slew.tcl`.
 
-Open for release 1.2 (each failing item is a row of `tb/pending`):
+Open for release 1.2 (`tb/pending` has no row, since run gate-fix passes both
+of gate-sign's misses and sign-off fails a pending row that nothing fails under):
 
-- Sign-off's clocks check fails in run gate-sign: 587 of 8,270 register
-  clock pins exceed 150 ps of slew at tt (worst 195 ps), behind leaves that
-  the clock balance step sized down. Commit `68ee0db` holds the leaves to
-  the slew of the tree's own leaves and takes the delay from a cell in front
-  of the leaf driver (review finding G13); its clock tree stage reads no leaf
-  over 0.127 ns at ss on the estimate and a skew of 0.462 ns, but it has had
-  no full run.
-- The Q lane's spread is 1.164 ns at ss in run gate-sign: the ECO's shift-view
-  hold repair left `adc_q_valid` without the 1.0 ns delay cell that the other
-  Q inputs got. Commit `68ee0db` gives every input of a lane the same cell
-  (review finding G14); it has had no full run.
+- Sign-off's clocks check failed in run gate-sign: 587 of 8,270 register
+  clock pins exceeded 150 ps of slew at tt (worst 195 ps), behind leaves that
+  the clock balance step sized down (review finding G13). The Q lane's spread
+  was 1.164 ns at ss, because the ECO's shift-view hold repair left
+  `adc_q_valid` without the delay cell that the other Q inputs got (G14).
+  Commit `68ee0db` fixes both. Run gate-fix reads 134.7 ps and a Q
+  spread of 0.121 ns, but it ran from the clock tree stage on, by hand, and
+  signed off only the clocks, slack, electrical and power checks; DRC, LVS,
+  rtl, equivalence, gate simulation, IR, scan shift, xcheck and views were
+  not run on it.
 - No release run of 1.2 exists. The next step is `make signoff THREADS=7`
   from a clean clone of this branch, then, with its `runs/signoff.csv`
   committed, `make release THREADS=7` from a clean clone with an empty build
