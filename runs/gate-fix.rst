@@ -20,9 +20,23 @@ gate-sign failed or that the change could move::
 The clocks check's one failure is the pending row itself, which this run no
 longer needed. The row has since been removed from ``tb/pending``. The
 project's core clock, lane spread and SRAM slew scripts ran on the
-extraction of that sign-off run. Sign-off's other checks (DRC, LVS, rtl,
-equivalence, gate simulation, IR and the rest), scan shift, xcheck and views
-were not run on this database.
+extraction of that sign-off run.
+
+A second and a third partial run followed on the same database::
+
+  signoff run signoff/pianette_rxfe.toml --only rtl,equiv,gatesim,structure,crossings,lvs,antenna,routing,ir,placement,macros,grid -D build=build/fix/pianette_rxfe -j 7
+  signoff run signoff/pianette_rxfe.toml --only equiv -D build=build/fix/pianette_rxfe -j 4
+
+The first passed rtl (7 of 7), structure, crossings, lvs (12 of 12),
+antenna, routing, ir, placement, macros and grid. It stopped equiv and one
+gatesim item with an error: the folder held no synthesized netlist, because
+synthesis had run in gate-sign's folder. With gate-sign's ``synth.v`` copied
+in, the second run passed equiv. Gatesim's item on the synthesized netlist
+was not run again; its twelve items on the final netlist passed.
+``make scan_shift`` on the final database passed. Not run on this database:
+sign-off's drc, bench, coverage, mutants, size, corners, parasitics, sdc,
+constrained, exceptions and goals checks, xcheck and views. Bench,
+coverage, mutants and xcheck read the RTL, which is gate-sign's.
 
 .. image:: images/gate-fix-layout.png
 
@@ -94,6 +108,6 @@ What this run does not show
 ---------------------------
 
 It is not a sign-off of 1.2. Its database came from a stage-by-stage run
-on another run's scan database, and most of sign-off's checks were not run
-on it. A full ``make signoff`` of this commit from a clean clone, then
+on another run's scan database, and DRC and several timing checks were not
+run on it. A full ``make signoff`` of this commit from a clean clone, then
 ``make release``, remain to be run.

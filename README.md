@@ -21,7 +21,7 @@ The picture shows the routing metals of the GDS of run `close-d` (see
 
 | Release | Commit | Sign-off |
 |---|---|---|
-| 1.2, clock gating | this branch | not signed off: run gate-sign (`make signoff`, commit `cfae04b`) gave SIGNOFF FAIL on the clocks check alone (clock pin slew at tt), with the power goal met (74.3 mW), and the project's lane spread script failed at ss; the fixes (commit `68ee0db`) pass both in run gate-fix, which ran from the clock tree stage on and signed off only the clocks, slack, electrical and power checks; no full run or `make release` of them exists |
+| 1.2, clock gating | this branch | not signed off: run gate-sign (`make signoff`, commit `cfae04b`) gave SIGNOFF FAIL on the clocks check alone (clock pin slew at tt), with the power goal met (74.3 mW), and the project's lane spread script failed at ss; the fixes (commit `68ee0db`) pass both in run gate-fix, which ran from the clock tree stage on with part of sign-off (DRC not run); no full run or `make release` of them exists |
 | 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
 | 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
 
@@ -208,9 +208,11 @@ of gate-sign's misses and sign-off fails a pending row that nothing fails under)
   `adc_q_valid` without the delay cell that the other Q inputs got (G14).
   Commit `68ee0db` fixes both. Run gate-fix reads 134.7 ps and a Q
   spread of 0.121 ns, but it ran from the clock tree stage on, by hand, and
-  signed off only the clocks, slack, electrical and power checks; DRC, LVS,
-  rtl, equivalence, gate simulation, IR, scan shift, xcheck and views were
-  not run on it.
+  sign-off ran part of its checks on it (clocks, slack, electrical, power,
+  rtl, equiv, structure, crossings, lvs, antenna, routing, ir, placement,
+  macros, grid and gatesim on the final netlist, all passing, and scan
+  shift); DRC, the timing constraint checks, goals and views were not run
+  on it.
 - No release run of 1.2 exists. The next step is `make signoff THREADS=7`
   from a clean clone of this branch, then, with its `runs/signoff.csv`
   committed, `make release THREADS=7` from a clean clone with an empty build
