@@ -437,12 +437,15 @@ dict for {name net} $leaf_nets {
     }
   }
   if {$region} {
-    lappend regions [$above getInst]
+    lappend regions [[$above getInst] getName]
   } elseif {$gated} {
     lappend lone_leaves $net
   }
 }
-set regions [lsort -unique $regions]
+# Sort the regions by buffer name
+# Sorting the instance handles gave an order that followed memory addresses, so two runs built
+# different trees.
+set regions [lmap name [lsort -unique $regions] {$block findInst $name}]
 
 # Regroup each region's flops by gate, and its ungated flops alike under copies of a buffer
 # Ungated flops left on their own leaves, up to 16 of them under the region's buffer, came 0.3 ns
