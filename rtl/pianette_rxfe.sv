@@ -90,7 +90,7 @@ module pianette_rxfe #(
   logic [5:0]  pos;
   logic        sym_valid;
   logic        sym_first;
-  logic        sym_fresh;
+  logic        sym_requested;
   logic [15:0] sym_peak;
   logic [5:0]  sym_peak_pos;
   logic [11:0] sym_peak_i;
@@ -102,6 +102,8 @@ module pianette_rxfe #(
   logic [7:0]  par;
   logic [5:0]  boundary;
   logic [4:0]  fill;
+  logic [3:0]  detect_run_len;
+  logic [7:0]  detect_par_level;
   logic        pwr_wr_en;
   logic [9:0]  pwr_wr_addr;
   logic [15:0] pwr_wr_data;
@@ -351,11 +353,13 @@ module pianette_rxfe #(
     .in_q         (pw_q),
     .cfg_window   (cfg_window),
     .cfg_bnd_shift(cfg_bnd_shift),
+    .cfg_run_len  (cfg_run_len),
+    .cfg_par_level(cfg_par_level),
     .restart_req  (tracker_restart),
     .pos          (pos),
     .sym_valid    (sym_valid),
     .sym_first    (sym_first),
-    .sym_fresh    (sym_fresh),
+    .sym_requested(sym_requested),
     .sym_peak     (sym_peak),
     .sym_peak_pos (sym_peak_pos),
     .sym_peak_i   (sym_peak_i),
@@ -367,6 +371,8 @@ module pianette_rxfe #(
     .par          (par),
     .boundary     (boundary),
     .fill         (fill),
+    .run_len      (detect_run_len),
+    .par_level    (detect_par_level),
     .pwr_wr_en    (pwr_wr_en),
     .pwr_wr_addr  (pwr_wr_addr),
     .pwr_wr_data  (pwr_wr_data),
@@ -404,14 +410,14 @@ module pianette_rxfe #(
     .scan_en            (scan_en),
     .sym_valid          (sym_valid),
     .sym_first          (sym_first),
-    .sym_fresh          (sym_fresh),
+    .sym_requested      (sym_requested),
     .sym_peak_pos       (sym_peak_pos),
     .acc_valid          (acc_valid),
     .par                (par),
     .boundary           (boundary),
     .fill               (fill),
-    .cfg_run_len        (cfg_run_len),
-    .cfg_par_level      (cfg_par_level),
+    .run_len            (detect_run_len),
+    .par_level          (detect_par_level),
     .session_first      (s_first),
     .lane_fault         (fault_valid),
     .cfo_ready          (cfo_valid),

@@ -7,14 +7,14 @@ module rxfe_packet_detect (
 
   input  logic        sym_valid,
   input  logic        sym_first,
-  input  logic        sym_fresh,
+  input  logic        sym_requested,
   input  logic [5:0]  sym_peak_pos,
   input  logic        acc_valid,
   input  logic [7:0]  par,
   input  logic [5:0]  boundary,
   input  logic [4:0]  fill,
-  input  logic [3:0]  cfg_run_len,
-  input  logic [7:0]  cfg_par_level,
+  input  logic [3:0]  run_len,
+  input  logic [7:0]  par_level,
 
   input  logic        session_first,
   input  logic        lane_fault,
@@ -90,7 +90,7 @@ module rxfe_packet_detect (
   logic       resume;
 
   assign pos_distance = (sym_peak_pos >= prev_pos_q) ? sym_peak_pos - prev_pos_q : prev_pos_q - sym_peak_pos;
-  assign resume = sym_valid && sym_fresh && resume_wait_q && resume_sent_q;
+  assign resume = sym_valid && sym_requested && resume_wait_q && resume_sent_q;
 
   always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,14 +105,16 @@ module rxfe_packet_detect (
   end
 
   // Run of steady or strong symbols
-  // The ratio counts only once four symbols have been accumulated.
+  // The ratio counts only once four symbols have been accumulated. The run
+  // length and PAR level come with the statistics, from the bundle that the
+  // tracker took for the symbol's boundary.
 
   logic       strong_ratio;
   logic [3:0] run_q;
   logic [3:0] run_next;
   logic       detect;
 
-  assign strong_ratio = (par > cfg_par_level) && (fill >= STRONG_MIN_FILL);
+  assign strong_ratio = (par > par_level) && (fill >= STRONG_MIN_FILL);
 
   always_comb begin
     if (!(steady_q || strong_ratio)) begin
@@ -124,7 +126,7 @@ module rxfe_packet_detect (
     end
   end
 
-  assign detect = acc_valid && (state == SEARCH) && (run_next >= cfg_run_len);
+  assign detect = acc_valid && (state == SEARCH) && (run_next >= run_len);
 
   // Replay start index
   // Replay begins 32 symbols before the detected boundary. In a younger
@@ -188,8 +190,9 @@ module rxfe_packet_detect (
   // live path has reached that symbol already. The request goes out once
   // symbol h / 44 has ended, and three cycles after a symbol end as for a
   // gain step, so that the tracker is inside the following symbol and
-  // applies it at the start of the one after. A symbol restarted earlier by
-  // a window change does not end the wait.
+  // applies it at the start of the one after. The wait ends with the first
+  // symbol that the request restarted, so a restart by a window change
+  // before it does not end the wait.
 
   logic [31:0] end_index_q;
   logic [1:0]  symbol_age_q;

@@ -13,12 +13,14 @@ module rxfe_power_tracker (
 
   input  logic [4:0]  cfg_window,
   input  logic [1:0]  cfg_bnd_shift,
+  input  logic [3:0]  cfg_run_len,
+  input  logic [7:0]  cfg_par_level,
   input  logic        restart_req,
 
   output logic [5:0]  pos,
   output logic        sym_valid,
   output logic        sym_first,
-  output logic        sym_fresh,
+  output logic        sym_requested,
   output logic [15:0] sym_peak,
   output logic [5:0]  sym_peak_pos,
   output logic [11:0] sym_peak_i,
@@ -31,6 +33,8 @@ module rxfe_power_tracker (
   output logic [7:0]  par,
   output logic [5:0]  boundary,
   output logic [4:0]  fill,
+  output logic [3:0]  run_len,
+  output logic [7:0]  par_level,
 
   output logic        pwr_wr_en,
   output logic [9:0]  pwr_wr_addr,
@@ -113,21 +117,28 @@ module rxfe_power_tracker (
   // symbols. A session start restarts at once. A new window restarts too.
   // The window compare is registered to shorten the path, so a window that
   // changes in the cycle of a symbol start takes effect one symbol later.
+  // A restart loads the window that the compare saw, never the live one, so
+  // that a window changed back in that cycle restarts again at the next start.
 
   logic [4:0] window_q;
+  logic [4:0] window_compared_q;
   logic       window_changed_q;
   logic       restart_pending_q;
+  logic       restart_requested;
   logic       restart_wanted;
   logic       restart_now;
 
-  assign restart_wanted = restart_pending_q || restart_req || window_changed_q;
+  assign restart_requested = restart_pending_q || restart_req;
+  assign restart_wanted = restart_requested || window_changed_q;
   assign restart_now = in_valid && (in_first || (symbol_start && restart_wanted));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending_q <= 1'b0;
+      window_compared_q <= 5'd16;
       window_changed_q <= 1'b0;
     end else begin
+      window_compared_q <= cfg_window;
       window_changed_q <= (cfg_window != window_q);
       if (restart_now) begin
         restart_pending_q <= 1'b0;
@@ -141,7 +152,7 @@ module rxfe_power_tracker (
     if (!rst_n) begin
       window_q <= 5'd16;
     end else if (restart_now) begin
-      window_q <= cfg_window;
+      window_q <= window_compared_q;
     end
   end
 
@@ -205,8 +216,10 @@ module rxfe_power_tracker (
   end
 
   // Register the symbol result
+  // A symbol restarted by a window change alone is not marked as requested.
 
   logic first_symbol_q;
+  logic requested_symbol_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,18 +232,20 @@ module rxfe_power_tracker (
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_symbol_q <= 1'b0;
+      requested_symbol_q <= 1'b0;
     end else if (symbol_start) begin
       first_symbol_q <= in_first;
+      requested_symbol_q <= restart_now && restart_requested;
     end
   end
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_first <= 1'b0;
-      sym_fresh <= 1'b0;
+      sym_requested <= 1'b0;
     end else if (in_valid && symbol_end) begin
       sym_first <= first_symbol_q;
-      sym_fresh <= fresh;
+      sym_requested <= requested_symbol_q;
     end
   end
 
@@ -311,6 +326,23 @@ module rxfe_power_tracker (
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
+
+  // Take the detection fields once per symbol
+  // They are taken together as position 0 updates its sum, so the boundary
+  // search and the decision of one symbol use one bundle. The copy holds
+  // until the last position of the symbol has been compared.
+
+  logic [1:0] bnd_shift_q;
+  logic [3:0] pass_run_len_q;
+  logic [7:0] pass_par_level_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (stage2_valid && (pos2 == 6'd0)) begin
+      bnd_shift_q <= cfg_bnd_shift;
+      pass_run_len_q <= cfg_run_len;
+      pass_par_level_q <= cfg_par_level;
+    end
+  end
 
   always_ff @(posedge pipeline_clk) begin
     power1 <= power0;
@@ -456,7 +488,7 @@ module rxfe_power_tracker (
   logic        found_upper;
   logic        found_lower;
 
-  assign threshold = prev_acc_peak >> cfg_bnd_shift;
+  assign threshold = prev_acc_peak >> bnd_shift_q;
   assign over = !fresh3 && (acc3 > threshold);
   assign upper = (pos3 >= search_start_q);
   assign found_upper = !stat_start && found_upper_q;
@@ -475,6 +507,16 @@ module rxfe_power_tracker (
     if (stat_end) begin
       prev_acc_peak <= max_next;
       search_start_q <= (start_sum >= 7'd44) ? 6'(start_sum - 7'd44) : start_sum[5:0];
+    end
+  end
+
+  // Hand the run length and PAR level on with the symbol
+  // They load at the end of the pass and hold past acc_valid, because the
+  // next pass ends at least 44 cycles later.
+  always_ff @(posedge statistics_clk) begin
+    if (stat_end) begin
+      run_len <= pass_run_len_q;
+      par_level <= pass_par_level_q;
     end
   end
 
