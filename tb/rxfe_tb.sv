@@ -2141,10 +2141,212 @@ module rxfe_tb;
     expect_reg(REG_AGC_LIMITS, 32'h0010_7F7F, 32'h00FF_7F7F, "review: AGC_LIMITS after the pairs");
   endtask
 
+  // steady sums of the alternating pattern over an even window, at one gain
+  function automatic void alternate_sums(int amplitude, int linear, int window, output longint sums [SYMBOL]);
+    int adc [4 * SYMBOL];
+    longint filtered;
+    for (int index = 0; index < 4 * SYMBOL; index++) adc[index] = vga_output(pattern_x16(index, amplitude, 1'b1), linear);
+    for (int pos = 0; pos < SYMBOL; pos++) begin
+      sums[pos] = 0;
+      for (int symbol = 2; symbol < 4; symbol++) begin
+        filtered = 0;
+        for (int k = 0; k < 11; k++) filtered += BARKER[k] * adc[symbol * SYMBOL + pos - 4 * (10 - k)];
+        sums[pos] += longint'(window / 2) * ((2 * filtered * filtered) >> 6);
+      end
+    end
+  endfunction
+
+  // first position over the threshold, counted from half a symbol after the peak of the same sums
+  function automatic int steady_boundary(longint sums [SYMBOL], int shift, output int peak_pos);
+    longint threshold;
+    int start;
+    int best;
+    int best_distance;
+    peak_pos = 0;
+    for (int pos = 1; pos < SYMBOL; pos++) if (sums[pos] > sums[peak_pos]) peak_pos = pos;
+    start = (peak_pos + SYMBOL / 2) % SYMBOL;
+    threshold = sums[peak_pos] >> shift;
+    best = peak_pos;
+    best_distance = SYMBOL;
+    for (int pos = 0; pos < SYMBOL; pos++) begin
+      if (sums[pos] > threshold && (pos - start + SYMBOL) % SYMBOL < best_distance) begin
+        best = pos;
+        best_distance = (pos - start + SYMBOL) % SYMBOL;
+      end
+    end
+    return best;
+  endfunction
+
+  // Four DETECT loads that change only bnd_shift, each at another point of a symbol. Every symbol's
+  // boundary must come from one shift, old or new, so a load during a statistics pass must not show.
+  task automatic boundary_shift_loads();
+    localparam int WINDOW = 4;
+    localparam int TRIALS = 4;
+    longint sums [SYMBOL];
+    int boundary_of [4];
+    int peak_pos;
+    int old_shift;
+    int new_shift;
+    int reads;
+    int wrong;
+    longint until_ps;
+    logic [31:0] shape;
+
+    fresh_core("review: boundary shift", 1'b1);
+    write_defaults();
+    reg_write(REG_AGC_LIMITS, 32'h0012_7F7F);
+    reg_write(REG_ACCUM, WINDOW);
+    reg_write(REG_DETECT, 32'h0003_FF06);
+    alternate_sums(PAIRING_LEVEL, u_radio.linear[127], WINDOW, sums);
+    for (int shift = 0; shift < 4; shift++) boundary_of[shift] = steady_boundary(sums, shift, peak_pos);
+    progress($sformatf("review: boundary shift: peak at %0d, boundary %0d with shift 3 and %0d with shift 0",
+                       peak_pos, boundary_of[3], boundary_of[0]));
+    wait_ns(1000);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_ALTERNATE, 0, (12 + 4 * TRIALS) * SYMBOL, PAIRING_LEVEL);
+    u_radio.start_stream(16);
+
+    // each load 11 samples later in its symbol than the one before
+    old_shift = 3;
+    wrong = 0;
+    reads = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      new_shift = 3 - old_shift;
+      wait_driven(longint'(8 + 4 * trial) * SYMBOL + 11 * trial);
+      reg_write(REG_DETECT, 32'h0000_FF06 | (32'(new_shift) << 16));
+      until_ps = now_ps() + 3 * SYMBOL * u_radio.lane_period_ps;
+      while (now_ps() < until_ps) begin
+        reg_read(REG_SHAPE, shape);
+        reads++;
+        if (int'(shape[28:24]) <= WINDOW || int'(shape[13:8]) != peak_pos
+            || (int'(shape[21:16]) != boundary_of[old_shift] && int'(shape[21:16]) != boundary_of[new_shift])) begin
+          if (wrong < 3) begin
+            fail($sformatf("review: boundary shift %0d to %0d: SHAPE fill %0d, peak at %0d, boundary %0d, expected a full window, peak at %0d, boundary %0d or %0d",
+                           old_shift, new_shift, shape[28:24], shape[13:8], shape[21:16], peak_pos,
+                           boundary_of[old_shift], boundary_of[new_shift]));
+          end
+          wrong++;
+        end
+      end
+      if (int'(shape[21:16]) != boundary_of[new_shift]) begin
+        fail($sformatf("review: boundary %0d three symbols after bnd_shift %0d, expected %0d", shape[21:16],
+                       new_shift, boundary_of[new_shift]));
+      end
+      old_shift = new_shift;
+    end
+    u_radio.wait_stream_done();
+    progress($sformatf("review: boundary shift: %0d SHAPE reads around %0d loads, %0d from neither shift", reads,
+                       TRIALS, wrong));
+  endtask
+
+  // An ACCUM pair that changes the window from 6 to 2 and back, once in each of eleven sessions. Each session
+  // starts on another lane edge of the 22 that make up the lanes' phase pattern against core_clk and hclk,
+  // and the pair is written 38 or 39 samples into a symbol, so that in some sessions the second bundle
+  // reaches the core in the cycle of the next position 0. A restart must take the window that was
+  // compared there, so a fill of 1 is followed by a second one, the restart with 6, or nothing restarts.
+  task automatic window_pair_at_start();
+    localparam int TRIALS = 11;
+    logic [31:0] shape;
+    logic [31:0] seen [$];
+    longint newest;
+    bit error;
+    bit growing;
+    int restarted;
+    int single;
+
+    fresh_core("review: window pairs", 1'b1);
+    write_defaults();
+    reg_write(REG_AGC_LIMITS, 32'h0012_7F7F);
+    reg_write(REG_DETECT, 32'h0001_FF06);
+    reg_write(REG_ACCUM, 32'd6);
+    restarted = 0;
+    single = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      u_radio.stop_stream();
+      u_radio.wait_stream_done();
+      wait_ns(300);
+      u_radio.clear_stream();
+      u_radio.add_segment(u_radio.SOURCE_ALTERNATE, 0, 6 * SYMBOL, PAIRING_LEVEL);
+      newest = (u_radio.edge_count[0] > u_radio.edge_count[1]) ? u_radio.edge_count[0] : u_radio.edge_count[1];
+      u_radio.start_stream(16 + int'((2 * trial + 44 - (newest + 18) % 22) % 22));
+      wait_driven(2 * SYMBOL + 38 + trial % 2);
+      u_ahb.write_pair(REG_ACCUM, 32'd2, 32'd6, error);
+      if (error) fail("review: ERROR response to a window write");
+
+      // each symbol's SHAPE once, in order, from the first that the session accumulated
+      seen.delete();
+      while (!u_radio.stream_done()) begin
+        reg_read(REG_SHAPE, shape);
+        if (seen.size() == 0 || shape != seen[$]) seen.push_back(shape);
+      end
+      wait_ns(1500);
+      reg_read(REG_SHAPE, shape);
+      if (shape != seen[$]) seen.push_back(shape);
+      growing = 0;
+      for (int index = 0; index < seen.size(); index++) begin
+        if (growing && seen[index][28:24] == 5'd1) begin
+          restarted++;
+          growing = 0;
+          if (index + 1 >= seen.size() || seen[index + 1][28:24] != 5'd1) begin
+            single++;
+            fail($sformatf("review: window pair in session %0d: one restart, then fill %0d, expected a restart with window 2 and another with 6",
+                           trial, (index + 1 < seen.size()) ? int'(seen[index + 1][28:24]) : -1));
+          end
+        end else if (seen[index][28:24] >= 5'd2) begin
+          growing = 1;
+        end
+      end
+    end
+    progress($sformatf("review: window pairs: %0d of %0d sessions restarted, %0d with one restart only", restarted,
+                       TRIALS, single));
+  endtask
+
+  // The frame of the abandon case from session symbol 320, with a window load during the symbol that ends
+  // it and another during the next. The first restarts the accumulation before the restart that the
+  // packet end asks for, and the return to search and the gain step must still wait for the latter.
+  task automatic window_before_resume();
+    localparam int FIRST_SYMBOL = 320;
+    localparam int LAST_SYMBOL = 512;
+    case_t info;
+    int resume_symbol;
+    string label;
+
+    label = "review: window before the resume";
+    fresh_core(label, 1'b1);
+    write_defaults();
+    u_radio.clear_samples();
+    load_case("abandon", 1'b1, info);
+    clear_expected();
+    append_expected_mac(info, 1'b0, 1'b1);
+    append_expected_gain(info, 1'b1);
+    while (expected_gain.size() > 0 && expected_gain[0].symbol < FIRST_SYMBOL) void'(expected_gain.pop_front());
+    foreach (expected_gain[index]) expected_gain[index].symbol -= FIRST_SYMBOL;
+    resume_symbol = expected_gain[$].symbol;
+    wait_ns(1000);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_CASE, info.base + FIRST_SYMBOL * SYMBOL, (LAST_SYMBOL - FIRST_SYMBOL) * SYMBOL,
+                        0);
+    u_radio.start_stream(info.lead_in);
+
+    // the sink and the gain monitor queue what comes meanwhile
+    wait_driven(longint'(resume_symbol - 2) * SYMBOL + 10);
+    reg_write(REG_ACCUM, 32'd8);
+    wait_driven(longint'(resume_symbol - 1) * SYMBOL + 10);
+    reg_write(REG_ACCUM, 32'd16);
+    progress($sformatf("%s: ACCUM 8 and 16 in symbols %0d and %0d, the gain released at %0d", label,
+                       resume_symbol - 2, resume_symbol - 1, resume_symbol));
+    check_mac_stream(label, 400);
+    check_gain_stream(label, 20);
+    expect_quiet(label, 20, 1'b1);
+  endtask
+
   task automatic test_review();
     test_cases();
     window_change();
     limits_pair_sweep();
+    boundary_shift_loads();
+    window_pair_at_start();
+    window_before_resume();
   endtask
 
   // --------------------------------------------------------------------------
