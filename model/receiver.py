@@ -210,7 +210,7 @@ class OutputBuffer:
         self.ready_from = ready_from
         self.open = False
         self.ignore = False
-        self._admit_status(0.0, tables.STATUS_RESET, 0, 0, 0, 0)
+        self._admit_status(0.0, tables.STATUS_RESET, 0, 0, 0, 127)
 
     def _drain(self, time):
         if time >= self.ready_from:

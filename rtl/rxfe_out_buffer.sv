@@ -31,7 +31,8 @@ module rxfe_out_buffer (
   localparam logic [9:0] WORDS = 10'd512;
   localparam logic [3:0] CODE_OK = 4'd0;
   localparam logic [3:0] CODE_BUFFER_OVERFLOW = 4'd5;
-  localparam logic [31:0] RESET_RECORD = 32'd6;
+  // RESET record with gain 127
+  localparam logic [31:0] RESET_RECORD = {5'd0, 7'd127, 12'd0, 4'd0, 4'd6};
   localparam logic [2:0] PREFETCH_DEPTH = 3'd4;
 
   // Occupancy
