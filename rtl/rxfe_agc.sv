@@ -128,6 +128,24 @@ module rxfe_agc (
     level_mantissa <= mantissa;
   end
 
+  // Copy the configuration bundle with the measurement
+  // Every later stage of the decision reads this copy, so a bundle that
+  // arrives while a decision is in flight is first used by the next one.
+
+  logic [9:0] bundle_target_q;
+  logic [6:0] bundle_gain_min;
+  logic [6:0] bundle_gain_max;
+  logic [3:0] bundle_holdoff;
+  logic [3:0] bundle_deadband;
+
+  always_ff @(posedge level_clk) begin
+    bundle_target_q <= cfg_target_q;
+    bundle_gain_min <= cfg_gain_min;
+    bundle_gain_max <= cfg_gain_max;
+    bundle_holdoff <= cfg_holdoff;
+    bundle_deadband <= cfg_deadband;
+  end
+
   // Form the step in dB, rounded
   // The target and the rounding constant are added in the same stage as the
   // table values, so the step is ready one stage after the leading one.
@@ -138,7 +156,7 @@ module rxfe_agc (
   logic signed [11:0] step_quarter;
 
   assign measure = level_zero ? 8'd0 : octave_q(level_exponent) + {4'd0, mantissa_q(level_mantissa)};
-  assign step_quarter = signed'({2'b00, cfg_target_q}) + 12'sd2 - signed'({4'b0000, measure});
+  assign step_quarter = signed'({2'b00, bundle_target_q}) + 12'sd2 - signed'({4'b0000, measure});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,7 +186,7 @@ module rxfe_agc (
   logic signed [10:0] gain_sum;
   logic               step_large;
 
-  assign deadband = signed'({1'b0, cfg_deadband});
+  assign deadband = signed'({1'b0, bundle_deadband});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,13 +224,13 @@ module rxfe_agc (
   logic        [3:0]  holdoff_q;
   logic               step_now;
 
-  assign gain_min = signed'({4'd0, cfg_gain_min});
-  assign gain_max = signed'({4'd0, cfg_gain_max});
+  assign gain_min = signed'({4'd0, bundle_gain_min});
+  assign gain_max = signed'({4'd0, bundle_gain_max});
   assign below_min = (gain_sum < gain_min);
   assign above_max = (gain_sum > gain_max);
-  assign limits_cross = (cfg_gain_min > cfg_gain_max);
+  assign limits_cross = (bundle_gain_min > bundle_gain_max);
 
-  assign gain_next = (above_max || (below_min && limits_cross)) ? cfg_gain_max : below_min ? cfg_gain_min : gain_sum[6:0];
+  assign gain_next = (above_max || (below_min && limits_cross)) ? bundle_gain_max : below_min ? bundle_gain_min : gain_sum[6:0];
 
   assign step_now = sum_valid && (holdoff_q == 4'd0) && !freeze && step_large && (gain_next != gain_code);
 
@@ -231,8 +249,10 @@ module rxfe_agc (
       init_q <= 1'b0;
       gain_strobe <= init_q || step_now;
       restart_req <= init_q || step_now;
-      if (init_q || step_now) begin
+      if (init_q) begin
         holdoff_q <= cfg_holdoff;
+      end else if (step_now) begin
+        holdoff_q <= bundle_holdoff;
       end else if (sum_valid && (holdoff_q != 4'd0)) begin
         holdoff_q <= holdoff_q - 4'd1;
       end

@@ -2141,10 +2141,97 @@ module rxfe_tb;
     expect_reg(REG_AGC_LIMITS, 32'h0010_7F7F, 32'h00FF_7F7F, "review: AGC_LIMITS after the pairs");
   endtask
 
+  // AGC bundle taken whole. Noise holds the gain at the upper limit of 100 to 117, with every step clamped
+  // back to 117. A bundle with limits 94 to 102 and a 15 dB deadband, in force for two symbols, lets no step
+  // through either, so no strobe may come. A bundle reaches the core only at the core edges that follow an
+  // hclk edge, five of every eight in the 100 ns that the two clocks share. Each stream therefore sweeps its
+  // writes over a symbol in hclk steps, and the second stream's symbols end one core cycle later in that
+  // period, so that together they place a new bundle at every core cycle of a symbol.
+  task automatic agc_bundle_stream(longint place_ps, output int strobes);
+    localparam int TRIALS = 50;
+    localparam int NOISE_LEVEL = 16;
+    localparam logic [31:0] HOLD_LIMITS = 32'h0000_7564;
+    localparam logic [31:0] NARROW_LIMITS = 32'h00F0_665E;
+    longint phase_ps [2];
+    longint first_edge;
+    longint shift_ps;
+    longint offset_ps;
+    int lead_in;
+    longint origin;
+    longint spacing;
+    int settled;
+
+    // pick the first sample among 22 lane edges, which cover the 100 ns period, and shift the lanes by less
+    // than the edges' spacing so that its I edge lands at the given place
+    reg_write(REG_AGC_LIMITS, HOLD_LIMITS);
+    phase_ps = u_radio.lane_phase_ps;
+    first_edge = u_radio.edge_count[(u_radio.edge_count[LANE_Q] > u_radio.edge_count[LANE_I]) ? LANE_Q : LANE_I] + 18;
+    shift_ps = 100000;
+    lead_in = 16;
+    for (int candidate = 0; candidate < 22; candidate++) begin
+      offset_ps = (place_ps + core_first_ps - u_radio.edge_pin_ps(LANE_I, first_edge + candidate)) % 100000;
+      if (offset_ps < 0) offset_ps += 100000;
+      if (offset_ps < shift_ps) begin
+        shift_ps = offset_ps;
+        lead_in = 16 + candidate;
+      end
+    end
+    u_radio.set_phase(LANE_I, phase_ps[LANE_I] + shift_ps);
+    u_radio.set_phase(LANE_Q, phase_ps[LANE_Q] + shift_ps);
+
+    // start noise and let the gain reach the upper limit
+    // Without a hold-off the gain can swing once after the first step, so the wait allows for it.
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_NOISE, 0, 64'h7FFF_FFFF, NOISE_LEVEL);
+    u_radio.start_stream(lead_in);
+    wait_symbols(12);
+    settled = u_radio.code_at_cycle(64'h7FFF_FFFF_FFFF, 127);
+    if (settled != 117) fail($sformatf("review: gain %0d on noise before the bundle writes, expected 117", settled));
+    u_radio.strobes.delete();
+
+    // write the narrow bundle one hclk period later in its symbol each trial, and restore it two symbols later
+    spacing = 3 * SYMBOL * u_radio.lane_period_ps + hclk_period_ps;
+    origin = now_ps();
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      wait_until_ps(origin + trial * spacing);
+      reg_write(REG_AGC_LIMITS, NARROW_LIMITS);
+      wait_until_ps(origin + trial * spacing + 2 * SYMBOL * u_radio.lane_period_ps);
+      reg_write(REG_AGC_LIMITS, HOLD_LIMITS);
+    end
+    wait_symbols(3);
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    u_radio.set_phase(LANE_I, phase_ps[LANE_I]);
+    u_radio.set_phase(LANE_Q, phase_ps[LANE_Q]);
+    strobes = u_radio.strobes.size();
+    if (strobes > 0) begin
+      fail($sformatf("review: %0d gain strobes during %0d AGC bundle writes, I edge %0d ps into the period, first code %0d",
+                     strobes, TRIALS, place_ps, u_radio.strobes[0].code));
+    end
+    u_radio.strobes.delete();
+  endtask
+
+  // The first stream's I edges come 1 ns after a core edge, clear of the lane drift over a stream.
+  task automatic agc_bundle_sweep();
+    localparam longint FIRST_PLACE_PS = 1000;
+    int early;
+    int late;
+
+    fresh_core("review: AGC bundles", 1'b1);
+    write_defaults();
+    reg_write(REG_DETECT, 32'h0001_FF06);
+    reg_write(REG_AGC_TARGET, 32'd80);
+    agc_bundle_stream(FIRST_PLACE_PS, early);
+    agc_bundle_stream(FIRST_PLACE_PS + core_period_ps, late);
+    progress($sformatf("review: %0d and %0d gain strobes in two streams of AGC bundle writes at the upper limit",
+                       early, late));
+  endtask
+
   task automatic test_review();
     test_cases();
     window_change();
     limits_pair_sweep();
+    agc_bundle_sweep();
   endtask
 
   // --------------------------------------------------------------------------
