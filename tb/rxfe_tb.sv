@@ -2165,7 +2165,9 @@ module rxfe_tb;
     // than the edges' spacing so that its I edge lands at the given place
     reg_write(REG_AGC_LIMITS, HOLD_LIMITS);
     phase_ps = u_radio.lane_phase_ps;
-    first_edge = u_radio.edge_count[(u_radio.edge_count[LANE_Q] > u_radio.edge_count[LANE_I]) ? LANE_Q : LANE_I] + 18;
+    first_edge = u_radio.edge_count[LANE_I];
+    if (u_radio.edge_count[LANE_Q] > first_edge) first_edge = u_radio.edge_count[LANE_Q];
+    first_edge += 18;
     shift_ps = 100000;
     lead_in = 16;
     for (int candidate = 0; candidate < 22; candidate++) begin
@@ -2205,8 +2207,8 @@ module rxfe_tb;
     u_radio.set_phase(LANE_Q, phase_ps[LANE_Q]);
     strobes = u_radio.strobes.size();
     if (strobes > 0) begin
-      fail($sformatf("review: %0d gain strobes during %0d AGC bundle writes, I edge %0d ps into the period, first code %0d",
-                     strobes, TRIALS, place_ps, u_radio.strobes[0].code));
+      fail($sformatf("review: %0d gain strobes during %0d AGC bundle writes, I edge at %0d ps, first code %0d", strobes,
+                     TRIALS, place_ps, u_radio.strobes[0].code));
     end
     u_radio.strobes.delete();
   endtask
@@ -2216,13 +2218,20 @@ module rxfe_tb;
     localparam longint FIRST_PLACE_PS = 1000;
     int early;
     int late;
+    logic [31:0] packets;
 
+    // keep the sequencer in search, so that the AGC runs free
     fresh_core("review: AGC bundles", 1'b1);
     write_defaults();
     reg_write(REG_DETECT, 32'h0001_FF06);
     reg_write(REG_AGC_TARGET, 32'd80);
+
     agc_bundle_stream(FIRST_PLACE_PS, early);
     agc_bundle_stream(FIRST_PLACE_PS + core_period_ps, late);
+    wait_ns(1000);
+    reg_read(REG_PACKETS, packets);
+    if (packets[31:16] != 16'h0) fail($sformatf("review: %0d detections on noise during the AGC bundle writes",
+                                                packets[31:16]));
     progress($sformatf("review: %0d and %0d gain strobes in two streams of AGC bundle writes at the upper limit",
                        early, late));
   endtask
