@@ -134,7 +134,10 @@ foreach {bits outside period} [list \
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
 
-# Resets in scan shift
+# Resets
+# In functional mode the reset pins are asynchronous. A lane reset pin also enters its synchronizer
+# on core_clk as data, so it counts from core_clk with no delay, only so that the crossing bound
+# times that path.
 if {$shift} {
   set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
@@ -142,6 +145,8 @@ if {$shift} {
   set_input_delay {*}$lane_i_outside -min 0.0 [get_ports adc_i_rst_n]
   set_input_delay {*}$lane_q_outside -max [expr {0.4 * $lane_period}] [get_ports adc_q_rst_n]
   set_input_delay {*}$lane_q_outside -min 0.0 [get_ports adc_q_rst_n]
+} else {
+  set_input_delay {*}$core_outside 0.0 [get_ports {adc_i_rst_n adc_q_rst_n}]
 }
 
 # Crossings

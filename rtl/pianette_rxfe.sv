@@ -48,9 +48,9 @@ module pianette_rxfe #(
   logic lane_i_reset_n;
   logic lane_q_reset_n;
   logic lane_i_wr_rst_n;
-  logic lane_i_rd_rst_n;
   logic lane_q_wr_rst_n;
-  logic lane_q_rd_rst_n;
+  logic lane_i_running;
+  logic lane_q_running;
   logic lane_i_in_reset;
   logic lane_q_in_reset;
 
@@ -198,8 +198,8 @@ module pianette_rxfe #(
     .rst_out_n (core_rst_sync_n)
   );
 
-  // A lane FIFO is reset from both its lane's reset and the core reset, so
-  // that its write and read pointers always clear together.
+  // The write side of a lane FIFO is reset from both its lane's reset and the
+  // core reset, so that it restarts with the read side.
   assign lane_i_reset_n = adc_i_rst_n & core_rst_n;
   assign lane_q_reset_n = adc_q_rst_n & core_rst_n;
 
@@ -210,13 +210,6 @@ module pianette_rxfe #(
     .rst_out_n (lane_i_wr_rst_n)
   );
 
-  rxfe_reset_sync u_lane_i_rd_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (lane_i_reset_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (lane_i_rd_rst_n)
-  );
-
   rxfe_reset_sync u_lane_q_wr_reset_sync (
     .clk       (adc_q_clk),
     .rst_in_n  (lane_q_reset_n),
@@ -224,15 +217,30 @@ module pianette_rxfe #(
     .rst_out_n (lane_q_wr_rst_n)
   );
 
-  rxfe_reset_sync u_lane_q_rd_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (lane_q_reset_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (lane_q_rd_rst_n)
+  // Take each lane reset into the core through a synchronizer
+  // A lane reset does not reset the join or the other lane's read pointers, so
+  // it reaches them and its own read side only at a core_clk edge. The core
+  // reset clears the synchronizer at once.
+  rxfe_sync #(
+    .WIDTH (1)
+  ) u_lane_i_reset_state_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (adc_i_rst_n),
+    .q     (lane_i_running)
   );
 
-  assign lane_i_in_reset = !lane_i_rd_rst_n;
-  assign lane_q_in_reset = !lane_q_rd_rst_n;
+  rxfe_sync #(
+    .WIDTH (1)
+  ) u_lane_q_reset_state_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (adc_q_rst_n),
+    .q     (lane_q_running)
+  );
+
+  assign lane_i_in_reset = !lane_i_running;
+  assign lane_q_in_reset = !lane_q_running;
 
   // lane capture
   rxfe_lane_capture u_lane_i (
@@ -241,7 +249,8 @@ module pianette_rxfe #(
     .adc_data   (adc_i_data),
     .adc_valid  (adc_i_valid),
     .core_clk   (core_clk),
-    .core_rst_n (lane_i_rd_rst_n),
+    .core_rst_n (core_rst_sync_n),
+    .core_clear (lane_i_in_reset),
     .rd_en      (i_rd_en),
     .rd_empty   (i_empty),
     .rd_level   (i_level),
@@ -254,7 +263,8 @@ module pianette_rxfe #(
     .adc_data   (adc_q_data),
     .adc_valid  (adc_q_valid),
     .core_clk   (core_clk),
-    .core_rst_n (lane_q_rd_rst_n),
+    .core_rst_n (core_rst_sync_n),
+    .core_clear (lane_q_in_reset),
     .rd_en      (q_rd_en),
     .rd_empty   (q_empty),
     .rd_level   (q_level),

@@ -12,6 +12,7 @@ module rxfe_async_fifo #(
 
   input  logic                  rd_clk,
   input  logic                  rd_rst_n,
+  input  logic                  rd_clear,
   input  logic                  rd_en,
   output logic [WIDTH-1:0]      rd_data,
   output logic                  rd_empty,
@@ -91,8 +92,16 @@ module rxfe_async_fifo #(
   assign rd_accept = rd_en && !rd_empty;
   assign rd_bin_next = rd_bin_q + PTR_W'(1);
 
+  // Clear the read pointers while the lane is seen in reset
+  // The write pointer drops to 0 at once on a lane reset, and its synchronizer
+  // shows the drop no earlier than rd_clear rises, as long as the reset pin
+  // reaches the first stage of the clear's synchronizer before the pointer
+  // reaches its own.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_bin_q <= '0;
+      rd_gray_q <= '0;
+    end else if (rd_clear) begin
       rd_bin_q <= '0;
       rd_gray_q <= '0;
     end else if (rd_accept) begin

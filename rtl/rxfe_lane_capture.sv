@@ -8,6 +8,7 @@ module rxfe_lane_capture (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_clear,
   input  logic        rd_en,
   output logic        rd_empty,
   output logic [4:0]  rd_level,
@@ -83,6 +84,7 @@ module rxfe_lane_capture (
     .wr_full  (wr_full),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
+    .rd_clear (core_clear),
     .rd_en    (rd_en),
     .rd_data  (rd_word),
     .rd_empty (rd_empty),

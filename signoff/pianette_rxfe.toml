@@ -68,8 +68,30 @@ reason = "Configuration and status bundles, held by the sender until acknowledge
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "adc_i_rst_n", "adc_q_rst_n", "u_core_reset_sync.sync_stage2_q"]
-reason = "Resets are asserted asynchronously and released through a synchronizer in each domain; the core reset state also crosses as data into a two-flop synchronizer on hclk. Scan shift holds every reset pin inactive, so that mode has no reset crossing."
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_lane_*_wr_reset_sync.sync_stage1_q", "u_lane_*_wr_reset_sync.sync_stage2_q", "u_lane_*_reset_state_sync.sync_stage1_q", "u_lane_*_reset_state_sync.sync_stage2_q"]
+reason = "core_rst_n clears at once the core reset synchronizer, the write-side reset synchronizers of both lanes and the core_clk synchronizers of both lane resets, and each of them releases on its own clock. Every core flop with a reset takes it from u_core_reset_sync. Scan shift holds every reset pin inactive, so that mode has no reset crossing."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["adc_i_rst_n"]
+to = ["u_lane_i_wr_reset_sync.sync_stage1_q", "u_lane_i_wr_reset_sync.sync_stage2_q", "u_lane_i_reset_state_sync.sync_stage1_q"]
+reason = "adc_i_rst_n clears at once the reset synchronizer of the I capture and FIFO write side, which releases on adc_i_clk. The core sees it only through the two-flop synchronizer u_lane_i_reset_state_sync, whose output clears the I FIFO read side and stops the join at a core_clk edge."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["adc_q_rst_n"]
+to = ["u_lane_q_wr_reset_sync.sync_stage1_q", "u_lane_q_wr_reset_sync.sync_stage2_q", "u_lane_q_reset_state_sync.sync_stage1_q"]
+reason = "adc_q_rst_n clears at once the reset synchronizer of the Q capture and FIFO write side, which releases on adc_q_clk. The core sees it only through the two-flop synchronizer u_lane_q_reset_state_sync, whose output clears the Q FIFO read side and stops the join at a core_clk edge."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.sync_stage2_q"]
+to = ["u_regs.u_core_state_sync.sync_stage1_q"]
+reason = "The core reset state crosses as data into a two-flop synchronizer on hclk, and the register side sends the configuration bundle again once it sees the core out of reset."
 
 [[crossing]]
 scheme = "reset"
