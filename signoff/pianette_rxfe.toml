@@ -70,7 +70,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.sync_stage1_q", "u_core_reset_sync.sync_stage2_q", "u_lane_*_wr_reset_sync.sync_stage1_q", "u_lane_*_wr_reset_sync.sync_stage2_q", "u_lane_*_reset_state_sync.sync_stage1_q", "u_lane_*_reset_state_sync.sync_stage2_q"]
-reason = "core_rst_n clears at once the core reset synchronizer, the write-side reset synchronizers of both lanes and the core_clk synchronizers of both lane resets, and each of them releases on its own clock. Every core flop with a reset takes it from u_core_reset_sync. Scan shift holds every reset pin inactive, so that mode has no reset crossing."
+reason = "core_rst_n clears at once the core reset synchronizer, the write-side reset synchronizers of both lanes and the core_clk synchronizers of both lane resets, and each of them releases on its own clock. Every other core_clk flop with a reset takes it from u_core_reset_sync. Scan shift holds every reset pin inactive, so that mode has no reset crossing."
 
 [[crossing]]
 scheme = "reset"
