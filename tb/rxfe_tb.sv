@@ -1378,7 +1378,7 @@ module rxfe_tb;
   // side leaves its synchronizer. The holds straddle that point, and each must give the same counts
   // for either lane, since nothing in the design favours one.
   task automatic lane_reset_sweep();
-    localparam int HOLDS = 8;
+    localparam int HOLDS = 13;
     localparam longint FIRST_HOLD_PS = 245000;
     localparam longint HOLD_STEP_PS = 5000;
     localparam int FIFO_WORDS = 16;
