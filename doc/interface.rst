@@ -504,7 +504,9 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 4
      - core_reset
      - live
-     - the core is in reset, as seen from ``hclk`` (not a snapshot)
+     - the core is in reset, as seen from ``hclk`` (not a snapshot). Reads 1
+       in the first two ``hclk`` cycles after ``hresetn`` rises, whatever the
+       core does.
    * - 0x044
      - GAIN
      - RO
@@ -588,7 +590,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 15:0
      - frames_ok
      - 0
-     - frames closed with OK
+     - frames closed with OK whose record the output buffer took (a frame
+       dropped whole counts only in drops)
    * -
      -
      -
@@ -602,7 +605,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 7:0
      - header_errors
      - 0
-     - HDR_CRC and HDR_RATE records
+     - HDR_CRC and HDR_RATE records, also when the output buffer drops the
+       record
    * -
      -
      -
@@ -627,7 +631,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
 
 The read-only registers from 0x040 to 0x064 are one status snapshot taken in the
 core. Their reset value is what they read after ``hresetn`` until the first
-snapshot arrives. The counters clear on a core reset and wrap at their width.
+snapshot arrives. The counters clear on a core reset. ``lane_faults`` and
+``discards`` stop at 65,535, and the others wrap at their width.
 The count of discarded words depends on the clock phases, so only zero is an
 exact figure.
 
