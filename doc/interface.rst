@@ -257,6 +257,12 @@ high after the third ``core_clk`` rising edge that follows the rise of
 ``core_rst_n``, two edges for the reset synchronizer and one for the AGC's
 output register, when ``core_rst_n`` meets the synchronizer's setup time.
 
+A step's ``gain_strobe`` is high after at most the 19th ``core_clk`` rising edge
+that follows the later of the two lane clock edges that capture the measured
+symbol's last sample. That allows one lane period to the FIFO write, the pop at
+the second or third ``core_clk`` edge after the write, and the specification's
+gain loop of 14 cycles.
+
 ``gain_strobe`` never pulses while a packet is being received, that is, from the
 replay start until the frame's status record or the abandon of the search.
 

@@ -352,7 +352,7 @@ Join and position
 -----------------
 
 The join's pairing rules are given under I/Q pairing. A pair reaches the join
-output two cycles after the pop edge. The first pair of a session has position
+output one cycle after the pop edge. The first pair of a session has position
 0, and the position counts 0 to 43 and wraps. Symbol *k* of a session is
 samples 44\ *k* to 44\ *k* + 43.
 
@@ -801,7 +801,7 @@ specification's limit is 14 cycles.
    * - Stage
      - Cycles
    * - FIFO read and pairing
-     - 2
+     - 1
    * - matched filter (delay line, two adder-tree stages)
      - 3
    * - power
@@ -815,12 +815,17 @@ specification's limit is 14 cycles.
    * - output register
      - 1
    * - total
-     - 12
+     - 11
 
-This leaves two cycles of margin. The accumulation is off this path. At ss with
-scan flops, the 5% derate, the setup uncertainty and the core skew, a stage
+This leaves three cycles of margin. The accumulation is off this path. At ss
+with scan flops, the 5% derate, the setup uncertainty and the core skew, a stage
 has about 9.4 ns for logic (estimate). The testbench measures the loop at every
 gain step and reports the largest as ``bench_max_gain_loop_cycles``.
+
+At the pins, ``gain_strobe`` is high at most 16 ``core_clk`` edges after the
+later of the two lane edges that capture the symbol's last sample. The FIFO
+write follows one lane period later, within two edges, the pop comes at the
+second or third edge after the write, and the loop takes 11 more.
 
 
 Memories
