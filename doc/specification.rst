@@ -434,10 +434,37 @@ and the previous symbol's peak position on the 44-position ring is 1 or less.
 The previous position is forgotten at a session start and after a packet, so
 the first symbol after either is not steady. ``strong`` is true when
 ``par > par_level`` and ``fill`` is at least 4, because a single symbol of
-noise exceeds a PAR of 5.0 about one time in four. The run counts up, saturating at
-15, while either holds, and returns to 0 otherwise. It is also cleared at a
-session start, on entry to search and at a detection. A packet is detected when
-the run reaches ``run_len`` in search.
+noise exceeds a PAR of 5.0 about one time in four. This ``fill`` is the one
+published with the statistics (SHAPE.fill), which counts the symbol just ended,
+so the test can first hold at the fourth symbol after a restart. The run counts
+up, saturating at 15, while either holds, and returns to 0 otherwise. It is also
+cleared at a session start, on entry to search and at a detection. A packet is
+detected when the run reaches ``run_len`` in search.
+
+The decision waits for the 44 updated sums and the division. Counted as for the
+gain loop, from the cycle in which the symbol's last sample leaves its lane
+FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` in use in
+that cycle, and the sequencer's state changes in cycle 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - FIFO read and pairing, matched filter, power
+     - 6
+   * - accumulation (three pipeline stages and the sum update)
+     - 4
+   * - peak, total and boundary over the updated sums
+     - 1
+   * - statistics snapshot
+     - 1
+   * - average (two scaling stages)
+     - 2
+   * - PAR division (saturation test and eight quotient bits)
+     - 9
+   * - total
+     - 23
 
 AGC
 ---
