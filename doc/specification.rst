@@ -774,7 +774,9 @@ Packet sequencing
 
 The sequencer has three states:
 
-1. Search. The live path runs and the AGC steps freely.
+1. Search. The live path runs and the AGC steps freely. The sequencer leaves a
+   core reset in this state, so ``STATUS.searching`` reads 1 while the lanes
+   wait to pair.
 2. Estimate. Entered on detection with the boundary latched. The frequency
    estimate runs for four more symbols and is then latched.
 3. Replay. The replay starts and the gain is held.
@@ -788,12 +790,16 @@ review (see the design review).
   On an 11 Mb/s payload the Barker correlation of CCK chips is about 33 A^2
   against 121 A^2 on the preamble, so an AGC that kept running would read 5 to
   6 dB low and follow the data.
-* The search is abandoned when no SFD has ended within 176 symbols of replay
-  start, which is a long preamble (144 symbols) plus the 32 symbols that the
-  replay starts before the boundary. The replay stops, the sequencer returns to
-  search, the gain is released and the accumulation restarts. Nothing is sent to
-  the MAC, and the abandon counter counts it. A packet that begins during a
-  search that is later abandoned is received at the held gain, or missed.
+* The search is abandoned when no SFD has ended by the bit of replay symbol
+  175, counting the symbol whose boundary is ``r0`` as 0. That symbol gives no
+  bit, so the search takes 175 bits over 176 symbols, a long preamble (144
+  symbols) plus the 32 symbols that the replay starts before the boundary. The
+  abandon's *h* (see Power tracker) is the late sample of replay symbol 175,
+  ``r0 + 44*175 + 1``, plus one for each sample that the timing tracker skips
+  and less one for each that it repeats. The replay stops, the sequencer returns
+  to search, the gain is released and the accumulation restarts. Nothing is sent
+  to the MAC, and the abandon counter counts it. A packet that begins during a search that is
+  later abandoned is received at the held gain, or missed.
 * A lane fault or a new session in any state returns the sequencer to search,
   and a frame that is open closes with LANE_FAULT.
 * A frame always ends with its status record. The output buffer keeps room for
@@ -813,6 +819,20 @@ nothing. An abort after a good header, before or during the PSDU, writes the
 record with the abort's code. When the packet ends, whether with a frame's
 status, an abort or an abandon, the sequencer returns to search and the
 accumulation restarts.
+
+The replay also searches noise, about 26 symbols of it ahead of a preamble at
+the default ``run_len`` of 6, and 175 bits after a detection on noise. Either can
+hold one of the two SFDs by chance, about once in 1,000 frames after a long
+preamble, once in 700 after a short one, and once in 200 searches that find no
+frame. The header that follows then almost always fails its checks, so a
+status-only HDR_CRC or HDR_RATE record is sent and counted in
+``header_errors``, the sequencer returns to search, and a frame behind it is
+detected again from its later symbols.
+
+With ``run_len`` 0 or 1, a detection on a frame's first symbol can latch a
+boundary taken from the noise, because the window's sums still hold mostly
+noise. That frame can then be missed, as can a packet that begins during a
+search.
 
 
 Gain loop budget
