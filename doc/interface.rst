@@ -688,7 +688,9 @@ Where requests meet
      - The read returns the snapshot held at the end of its address phase,
        whole. Registers read in separate transfers may come from different
        snapshots, so fields that must agree (par, peak position, boundary, fill)
-       share SHAPE.
+       share SHAPE. The join and the sequencer learn of a lane fault a cycle
+       apart, so one snapshot can show ``STATUS.paired`` at 0 with
+       ``STATUS.active`` at 1.
    * - A replay read and a history write in one cycle
      - The write goes first and the read follows. The replay reads only written
        words and ends with REPLAY_OVERRUN before any is overwritten, so the
@@ -707,6 +709,14 @@ Where requests meet
    * - A lane fault or overrun in the same cycle as a frame's end
      - The order is free. The frame closes with OK or with the fault's code,
        always with exactly one record.
+   * - A lane fault while symbols popped before it are still in the live path
+     - The order is free. The join stops at once, but a symbol whose last sample
+       was popped before the fault reaches the AGC and the estimate count 7
+       cycles after its pop, and the detection decision 23 cycles after it. Its
+       gain step, estimate symbol and detection can each come before or after
+       the fault. When the fourth estimate symbol comes after it, no estimate is
+       latched and CFO keeps its previous value. A detection after it holds the
+       sequencer in estimate until the next session start.
    * - A gain step due at the symbol end that starts the replay
      - No step is taken.
    * - A window change in mid-symbol
