@@ -257,6 +257,12 @@ high after the third ``core_clk`` rising edge that follows the rise of
 ``core_rst_n``, two edges for the reset synchronizer and one for the AGC's
 output register, when ``core_rst_n`` meets the synchronizer's setup time.
 
+A step's ``gain_strobe`` is high after at most the 19th ``core_clk`` rising edge
+that follows the later of the two lane clock edges that capture the measured
+symbol's last sample. That allows one lane period to the FIFO write, the pop at
+the second or third ``core_clk`` edge after the write, and the specification's
+gain loop of 14 cycles.
+
 ``gain_strobe`` never pulses while a packet is being received, that is, from the
 replay start until the frame's status record or the abandon of the search.
 
@@ -504,7 +510,9 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 4
      - core_reset
      - live
-     - the core is in reset, as seen from ``hclk`` (not a snapshot)
+     - the core is in reset, as seen from ``hclk`` (not a snapshot). Reads 1
+       in the first two ``hclk`` cycles after ``hresetn`` rises, whatever the
+       core does.
    * - 0x044
      - GAIN
      - RO
@@ -588,7 +596,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 15:0
      - frames_ok
      - 0
-     - frames closed with OK
+     - frames closed with OK whose record the output buffer took (a frame
+       dropped whole counts only in drops)
    * -
      -
      -
@@ -602,7 +611,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
      - 7:0
      - header_errors
      - 0
-     - HDR_CRC and HDR_RATE records
+     - HDR_CRC and HDR_RATE records, also when the output buffer drops the
+       record
    * -
      -
      -
@@ -627,7 +637,8 @@ Every register is 32 bits. Bits not listed read 0 and ignore writes.
 
 The read-only registers from 0x040 to 0x064 are one status snapshot taken in the
 core. Their reset value is what they read after ``hresetn`` until the first
-snapshot arrives. The counters clear on a core reset and wrap at their width.
+snapshot arrives. The counters clear on a core reset. ``lane_faults`` and
+``discards`` stop at 65,535, and the others wrap at their width.
 The count of discarded words depends on the clock phases, so only zero is an
 exact figure.
 
@@ -677,7 +688,9 @@ Where requests meet
      - The read returns the snapshot held at the end of its address phase,
        whole. Registers read in separate transfers may come from different
        snapshots, so fields that must agree (par, peak position, boundary, fill)
-       share SHAPE.
+       share SHAPE. The join and the sequencer learn of a lane fault a cycle
+       apart, so one snapshot can show ``STATUS.paired`` at 0 with
+       ``STATUS.active`` at 1.
    * - A replay read and a history write in one cycle
      - The write goes first and the read follows. The replay reads only written
        words and ends with REPLAY_OVERRUN before any is overwritten, so the
@@ -696,6 +709,14 @@ Where requests meet
    * - A lane fault or overrun in the same cycle as a frame's end
      - The order is free. The frame closes with OK or with the fault's code,
        always with exactly one record.
+   * - A lane fault while symbols popped before it are still in the live path
+     - The order is free. The join stops at once, but a symbol whose last sample
+       was popped before the fault reaches the AGC and the estimate count 7
+       cycles after its pop, and the detection decision 23 cycles after it. Its
+       gain step, estimate symbol and detection can each come before or after
+       the fault. When the fourth estimate symbol comes after it, no estimate is
+       latched and CFO keeps its previous value. A detection after it holds the
+       sequencer in estimate until the next session start.
    * - A gain step due at the symbol end that starts the replay
      - No step is taken.
    * - A window change in mid-symbol

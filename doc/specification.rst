@@ -352,7 +352,7 @@ Join and position
 -----------------
 
 The join's pairing rules are given under I/Q pairing. A pair reaches the join
-output two cycles after the pop edge. The first pair of a session has position
+output one cycle after the pop edge. The first pair of a session has position
 0, and the position counts 0 to 43 and wraps. Symbol *k* of a session is
 samples 44\ *k* to 44\ *k* + 43.
 
@@ -434,10 +434,37 @@ and the previous symbol's peak position on the 44-position ring is 1 or less.
 The previous position is forgotten at a session start and after a packet, so
 the first symbol after either is not steady. ``strong`` is true when
 ``par > par_level`` and ``fill`` is at least 4, because a single symbol of
-noise exceeds a PAR of 5.0 about one time in four. The run counts up, saturating at
-15, while either holds, and returns to 0 otherwise. It is also cleared at a
-session start, on entry to search and at a detection. A packet is detected when
-the run reaches ``run_len`` in search.
+noise exceeds a PAR of 5.0 about one time in four. This ``fill`` is the one
+published with the statistics (SHAPE.fill), which counts the symbol just ended,
+so the test can first hold at the fourth symbol after a restart. The run counts
+up, saturating at 15, while either holds, and returns to 0 otherwise. It is also
+cleared at a session start, on entry to search and at a detection. A packet is
+detected when the run reaches ``run_len`` in search.
+
+The decision waits for the 44 updated sums and the division. Counted as for the
+gain loop, from the cycle in which the symbol's last sample leaves its lane
+FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` in use in
+that cycle, and the sequencer's state changes in cycle 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - FIFO read and pairing, matched filter, power
+     - 6
+   * - accumulation (three pipeline stages and the sum update)
+     - 4
+   * - peak, total and boundary over the updated sums
+     - 1
+   * - statistics snapshot
+     - 1
+   * - average (two scaling stages)
+     - 2
+   * - PAR division (saturation test and eight quotient bits)
+     - 9
+   * - total
+     - 23
 
 AGC
 ---
@@ -747,7 +774,9 @@ Packet sequencing
 
 The sequencer has three states:
 
-1. Search. The live path runs and the AGC steps freely.
+1. Search. The live path runs and the AGC steps freely. The sequencer leaves a
+   core reset in this state, so ``STATUS.searching`` reads 1 while the lanes
+   wait to pair.
 2. Estimate. Entered on detection with the boundary latched. The frequency
    estimate runs for four more symbols and is then latched.
 3. Replay. The replay starts and the gain is held.
@@ -761,12 +790,16 @@ review (see the design review).
   On an 11 Mb/s payload the Barker correlation of CCK chips is about 33 A^2
   against 121 A^2 on the preamble, so an AGC that kept running would read 5 to
   6 dB low and follow the data.
-* The search is abandoned when no SFD has ended within 176 symbols of replay
-  start, which is a long preamble (144 symbols) plus the 32 symbols that the
-  replay starts before the boundary. The replay stops, the sequencer returns to
-  search, the gain is released and the accumulation restarts. Nothing is sent to
-  the MAC, and the abandon counter counts it. A packet that begins during a
-  search that is later abandoned is received at the held gain, or missed.
+* The search is abandoned when no SFD has ended by the bit of replay symbol
+  175, counting the symbol whose boundary is ``r0`` as 0. That symbol gives no
+  bit, so the search takes 175 bits over 176 symbols, a long preamble (144
+  symbols) plus the 32 symbols that the replay starts before the boundary. The
+  abandon's *h* (see Power tracker) is the late sample of replay symbol 175,
+  ``r0 + 44*175 + 1``, plus one for each sample that the timing tracker skips
+  and less one for each that it repeats. The replay stops, the sequencer returns
+  to search, the gain is released and the accumulation restarts. Nothing is sent
+  to the MAC, and the abandon counter counts it. A packet that begins during a search that is
+  later abandoned is received at the held gain, or missed.
 * A lane fault or a new session in any state returns the sequencer to search,
   and a frame that is open closes with LANE_FAULT.
 * A frame always ends with its status record. The output buffer keeps room for
@@ -787,6 +820,20 @@ record with the abort's code. When the packet ends, whether with a frame's
 status, an abort or an abandon, the sequencer returns to search and the
 accumulation restarts.
 
+The replay also searches noise, about 26 symbols of it ahead of a preamble at
+the default ``run_len`` of 6, and 175 bits after a detection on noise. Either can
+hold one of the two SFDs by chance, about once in 1,000 frames after a long
+preamble, once in 700 after a short one, and once in 200 searches that find no
+frame. The header that follows then almost always fails its checks, so a
+status-only HDR_CRC or HDR_RATE record is sent and counted in
+``header_errors``, the sequencer returns to search, and a frame behind it is
+detected again from its later symbols.
+
+With ``run_len`` 0 or 1, a detection on a frame's first symbol can latch a
+boundary taken from the noise, because the window's sums still hold mostly
+noise. That frame can then be missed, as can a packet that begins during a
+search.
+
 
 Gain loop budget
 ================
@@ -801,7 +848,7 @@ specification's limit is 14 cycles.
    * - Stage
      - Cycles
    * - FIFO read and pairing
-     - 2
+     - 1
    * - matched filter (delay line, two adder-tree stages)
      - 3
    * - power
@@ -815,12 +862,17 @@ specification's limit is 14 cycles.
    * - output register
      - 1
    * - total
-     - 12
+     - 11
 
-This leaves two cycles of margin. The accumulation is off this path. At ss with
-scan flops, the 5% derate, the setup uncertainty and the core skew, a stage
+This leaves three cycles of margin. The accumulation is off this path. At ss
+with scan flops, the 5% derate, the setup uncertainty and the core skew, a stage
 has about 9.4 ns for logic (estimate). The testbench measures the loop at every
 gain step and reports the largest as ``bench_max_gain_loop_cycles``.
+
+At the pins, ``gain_strobe`` is high at most 16 ``core_clk`` edges after the
+later of the two lane edges that capture the symbol's last sample. The FIFO
+write follows one lane period later, within two edges, the pop comes at the
+second or third edge after the write, and the loop takes 11 more.
 
 
 Memories
