@@ -290,7 +290,8 @@ A frame is the PSDU bytes in the order received (the first bit received in bit
 0), followed by a 4-byte status record. The status word is sent least
 significant byte first, and ``mac_last`` is high on its fourth byte only. A
 frame may have no PSDU bytes, for example after a header error. After a core
-reset the first frame is a status-only RESET record.
+reset the first frame is a status-only RESET record with gain 127, that is the
+status word 0x07F00006 (bytes 06 00 F0 07).
 
 .. list-table:: Status word
    :header-rows: 1
@@ -652,10 +653,14 @@ Configuration and status transfer
 A write to a configuration register is read back at once. The core takes the
 whole bundle in one cycle, so a unit never sees a mix of old and new values,
 and the bundle is in use in the core within 32 ``hclk`` cycles after the write's
-data phase, when neither domain is in reset. Each unit applies it from its next
-decision: detection and the AGC at the next symbol end, and a new window at the
+data phase, when neither domain is in reset. Each unit then takes the fields of
+one decision together and keeps them for that decision. The AGC takes its
+fields as each symbol's peak reaches it, so a load applies from its next symbol
+end. Detection takes ``bnd_shift``, ``run_len`` and ``par_level`` as the first
+sample of each symbol (position 0) is accumulated, so a load in mid-symbol
+applies from the following symbol. A new window is compared just before the
 next position 0, where it restarts the accumulation if it differs from the one
-in force.
+in force. The specification gives the cycles under Power tracker and AGC.
 
 Status snapshots are taken one after another without pause. A change in the
 core shows in the registers within 32 ``hclk`` cycles. While the core is in
@@ -681,9 +686,15 @@ Where requests meet
        the values it took, and another transfer with the values of that time
        follows when the handshake is idle. After several writes in one
        transfer, only the last values are sure to reach the core.
-   * - A configuration load in the same cycle as a unit's decision
-     - The order is free. That decision uses either the old or the new values,
+   * - A configuration load in the cycle in which a unit takes the fields of a
+       decision
+     - The order is free. That decision uses either all old or all new values,
        and every later one uses the new.
+   * - A configuration load while an AGC decision or a symbol's detection is
+       under way
+     - The decision uses the fields taken at its start, the AGC's with the
+       symbol's peak and detection's with the symbol's position 0, all old.
+       The load applies from the next symbol.
    * - A status read while a snapshot arrives
      - The read returns the snapshot held at the end of its address phase,
        whole. Registers read in separate transfers may come from different
@@ -720,7 +731,13 @@ Where requests meet
    * - A gain step due at the symbol end that starts the replay
      - No step is taken.
    * - A window change in mid-symbol
-     - The accumulation restarts at the next position 0.
+     - The accumulation restarts at the next position 0. A load that reaches
+       the core in the cycle of a position 0 is taken at the next one, and a
+       restart at that position 0 takes the window of the cycle before.
+   * - A window restart in the symbol before the restart that a packet end
+       requested
+     - The sequencer returns to search and releases the gain at the end of the
+       symbol that the requested restart starts.
 
 
 Resets during traffic

@@ -403,28 +403,45 @@ At the end of each symbol, after its last update, the tracker gives:
   on that symbol took a boundary 18 samples off and lost 11 Mb/s frames in the
   reference model.
 
+The tracker takes ``bnd_shift``, ``run_len`` and ``par_level`` together once a
+symbol, in the cycle in which the symbol's position 0 updates its sum. That is
+three cycles after position 0 reaches the tracker, and nine after it leaves its
+lane FIFO. The boundary search uses that ``bnd_shift`` at every position, and
+detection uses that ``run_len`` and ``par_level`` for the same symbol. A load
+that arrives later applies from the next symbol.
+
 A restart clears every sum, the slot and ``fill``. It is requested by a gain
 step, by a new window and by a packet end, and it takes effect at the next
 position 0. A session start restarts at once.
 
-The window in force is sampled at position 0 of each symbol. A configuration
-load, or an ``hclk`` reset that brings the default, changes only the configured
-window. At the next position 0 the tracker compares the configured window with
-the one in force, and if they differ the accumulation restarts there with the
-configured window. Otherwise nothing happens, so loads that change the window and
-change it back before the next position 0 (for example 4 and then 16 in
-consecutive AHB transfers while 16 is in force) restart nothing. A restart for
-any other reason also takes the configured window. The comparison is
-registered, so a window that reaches the tracker in the cycle of a position 0 is
-taken at the next one.
+The window in force changes only at a restart. A configuration load, or an
+``hclk`` reset that brings the default, changes only the configured window. In
+the cycle before each position 0 reaches it, the tracker compares the configured
+window with the one in force, and if they differ the accumulation restarts at
+that position 0 with the window compared. Otherwise nothing happens, so loads
+that change the window and change it back before that cycle (for example 4 and
+then 16 in consecutive AHB transfers while 16 is in force) restart nothing. A
+restart for any other reason also takes the configured window of the cycle
+before the position 0. A window that reaches the tracker in the cycle of a
+position 0 is therefore taken at the next one. For example, with 16 in force,
+loads of 4 and then 16 whose second bundle reaches the tracker in the cycle of
+a position 0 restart there with 4 and at the next position 0 with 16.
+
+The window is compared one cycle before position 0 reaches the tracker and the
+detection fields are taken three cycles after, so one load that lands between
+the two gives that symbol the old window and the new detection fields. This is
+allowed, because the window restart is a decision of its own.
 
 A packet end restarts at a symbol fixed by the replay, not by when the end is
 known. The demodulator reports the session index *h* of the sample whose
 decision produced the packet's last event (a Barker symbol's late sample, or
 the late sample of a CCK symbol's chip 7), and the live path restarts at session
 symbol ``h // 44 + 2``, or at the next symbol if it has already reached that
-one. The live path also returns to search and releases the gain there. This
-keeps the gain strobes after a packet independent of how far the replay lags.
+one. The live path returns to search and releases the gain at the end of the
+symbol that this restart starts. A restart by a window change at an earlier
+position 0 does not end the wait, and one at the same position 0 coincides
+with the requested restart. This keeps the gain strobes after a packet
+independent of how far the replay lags.
 
 Detection run
 -------------
@@ -443,8 +460,9 @@ detected when the run reaches ``run_len`` in search.
 
 The decision waits for the 44 updated sums and the division. Counted as for the
 gain loop, from the cycle in which the symbol's last sample leaves its lane
-FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` in use in
-that cycle, and the sequencer's state changes in cycle 24.
+FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` that the
+tracker took with the symbol's ``bnd_shift`` (see Power tracker), and the
+sequencer's state changes in cycle 24.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +503,10 @@ Otherwise, if ``|step_db| > deadband``, the new gain is
 limits cross. If the new gain differs from the old, ``gain_code`` takes it with
 a one-cycle ``gain_strobe``, the hold-off count is loaded from ``holdoff`` and
 the tracker restarts. A change of the limits applies from the next step, with no
-immediate re-clamp.
+immediate re-clamp. Each decision takes ``target_q``, ``deadband``,
+``gain_min``, ``gain_max`` and ``holdoff`` from one configuration bundle, which
+is copied in the cycle in which the symbol's peak reaches the AGC. The copy adds
+no cycle to the gain loop.
 
 The default ``holdoff`` skips two symbols. After a step from symbol *k*, the
 first measurement used is that of symbol *k* + 3, whose matched-filter span
