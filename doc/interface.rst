@@ -721,13 +721,13 @@ Where requests meet
      - The order is free. The frame closes with OK or with the fault's code,
        always with exactly one record.
    * - A lane fault while symbols popped before it are still in the live path
-     - The order is free. The join stops at once, but a symbol whose last sample
-       was popped before the fault reaches the AGC and the estimate count 7
-       cycles after its pop, and the detection decision 23 cycles after it. Its
-       gain step, estimate symbol and detection can each come before or after
-       the fault. When the fourth estimate symbol comes after it, no estimate is
-       latched and CFO keeps its previous value. A detection after it holds the
-       sequencer in estimate until the next session start.
+     - The order is free. The join pops nothing after the fault, but a symbol
+       whose last sample was popped before it reaches the AGC and the estimate
+       count 7 cycles after its pop, and the detection decision 23 cycles after
+       it. Its gain step, estimate symbol and detection can each come before or
+       after the fault. When the fourth estimate symbol comes after it, no
+       estimate is latched and CFO keeps its previous value. A detection after
+       it holds the sequencer in estimate until the next session start.
    * - A gain step due at the symbol end that starts the replay
      - No step is taken.
    * - A window change in mid-symbol
@@ -763,7 +763,12 @@ Resets during traffic
        from the next common start of both lanes.
    * - ``adc_*_rst_n`` falls while paired
      - One lane fault is counted. An open frame closes with LANE_FAULT, the
-       packet sequencer returns to search, and the gain is released.
+       packet sequencer returns to search, and the gain is released. The core
+       takes the fall through a two-flop synchronizer on ``core_clk``, so the
+       fault is registered at the third ``core_clk`` edge after the pin falls
+       when the pin meets the synchronizer's setup time, and at the fourth
+       otherwise. Pairs already in both FIFOs can still leave the join up to
+       the second edge.
    * - ``adc_*_rst_n`` falls while unpaired
      - No fault is counted.
    * - A lane sample while that lane is in reset, or in the two lane clock

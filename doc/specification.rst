@@ -109,10 +109,13 @@ Each domain has its own active-low reset pin, asserted asynchronously.
      - Released
    * - ``core_rst_n``
      - the core domain, and both sides of both lane FIFOs
-     - through ``rxfe_reset_sync`` on each clock it reaches
+     - through ``rxfe_reset_sync`` on each clock it reaches, and through the
+       two lane reset synchronizers on ``core_clk``
    * - ``adc_i_rst_n``
-     - the I capture and FIFO write side, and the I FIFO read side
-     - through ``rxfe_reset_sync`` on ``adc_i_clk`` and on ``core_clk``
+     - the I capture and FIFO write side at once, and the I FIFO read side at
+       a ``core_clk`` edge
+     - through ``rxfe_reset_sync`` on ``adc_i_clk``, and through a two-flop
+       synchronizer on ``core_clk``
    * - ``adc_q_rst_n``
      - as ``adc_i_rst_n`` for the Q lane
      - as ``adc_i_rst_n``
@@ -120,12 +123,29 @@ Each domain has its own active-low reset pin, asserted asynchronously.
      - the ``hclk`` domain
      - directly, since the fabric releases it synchronously to ``hclk``
 
-Both sides of a lane FIFO are reset together and released in their own domains.
+A core reset clears both sides of a lane FIFO at once, and each side is
+released in its own domain. A lane reset clears its capture flops and FIFO write
+side at once. The join and the other lane's read pointers do not take it, so it
+reaches the core only through a two-flop synchronizer on ``core_clk``
+(``u_lane_i_reset_state_sync``, ``u_lane_q_reset_state_sync``). From the second
+``core_clk`` edge after the pin falls, the join sees the lane in reset, and at
+the next edge that lane's read pointers clear. They stay at 0 until the second
+edge after the pin rises, when the join sees the lane out of reset. Pairs
+written before the reset can leave the join until the join sees it.
+
+The write pointer drops to 0 as soon as the lane reset reaches it, and its
+synchronizer must not show the drop before the lane reset synchronizer shows
+the reset. The pin must therefore reach the first stage of the lane reset
+synchronizer earlier than the dropped pointer reaches the first stage of the
+pointer synchronizer, by more than the ``core_clk`` skew between the two
+stages. The constraints do not time this order.
+
 ``hresetn`` is timed as an ``hclk`` input with recovery and removal checks. A
 synchronizer on it would keep the slave in reset for two edges after the fabric
 had released it, with ``HREADYOUT`` high, and a transfer in the first cycle
 would then be lost. In ``scan_mode`` the reset synchronizers pass their input
-straight through.
+straight through. The lane reset synchronizers on ``core_clk`` feed only
+synchronous logic and have no bypass.
 
 A reset of one domain alone does the following. The reset values at the ports
 are listed in the interface document.
@@ -626,7 +646,8 @@ and goes back to unpaired in these cases:
 * The heads' tags differ, or their start bits differ (mismatch). Nothing is
   popped, and the start word that remains waits for its partner.
 * One FIFO holds 12 words or more while the other is empty (unpaired).
-* Either lane's read side is in reset (lane reset). This is reported once.
+* Either lane is seen in reset on ``core_clk`` (lane reset, see Resets). This
+  is reported once.
 * A pop shows that one lane has slipped by a sample or more (slip, below). The
   pair popped in that cycle still goes out.
 
@@ -752,10 +773,10 @@ Other cases
 * Two slips that cancel can go unreported if the second comes before the first
   is found. Pairing is right again after the second, and the samples between
   them were paired one apart. Two slips that add are reported.
-* A lane reset in the cycle of a slip is reported as the lane reset. A tag or
-  start mismatch stops the pop, so it is reported as the mismatch. After any
-  fault the join is unpaired, and a later slip or lane reset is not reported
-  again before the next common start.
+* A lane reset that reaches the join in the cycle of a slip is reported as the
+  lane reset. A tag or start mismatch stops the pop, so it is reported as the
+  mismatch. After any fault the join is unpaired, and a later slip or lane
+  reset is not reported again before the next common start.
 
 A slip counts in ``lane_faults`` with the other lane faults, ends a frame in
 progress with LANE_FAULT, and leaves the lanes waiting for their next common
@@ -959,9 +980,15 @@ Crossings
    * - lane FIFO words
      - ``core_clk``
      - qualified by the synchronized write pointer
-   * - ``core_rst_n``, ``adc_i_rst_n``, ``adc_q_rst_n``
-     - each clock they reach
+   * - ``core_rst_n``
+     - each clock it reaches
      - reset synchronizer
+   * - ``adc_i_rst_n``, ``adc_q_rst_n``
+     - the lane's own clock
+     - reset synchronizer
+   * - ``adc_i_rst_n``, ``adc_q_rst_n``
+     - ``core_clk``
+     - two-flop synchronizer, asserted and released at a ``core_clk`` edge
    * - configuration bundle
      - ``hclk`` to ``core_clk``
      - four-phase request and acknowledge, idle at 0, bundle held until
@@ -980,7 +1007,9 @@ Crossings
 A write during a configuration transfer marks the bundle for another transfer
 once the handshake is idle. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of 12.5 ns with ``set_false_path -hold``
-and has its ``[[crossing]]`` entry in the sign-off file.
+and has its ``[[crossing]]`` entry in the sign-off file. In functional mode the
+lane reset pins count from ``core_clk`` with no input delay, only so that this
+bound times their path into the synchronizer.
 
 
 Floorplan
