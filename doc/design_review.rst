@@ -487,7 +487,7 @@ Budgets that held
 =================
 
 These were recomputed and held: the north macro row (2,457 um of the 2,980 um
-core width), the south-edge pin count and order, the 12-cycle gain loop at ss
+core width), the south-edge pin count and order, the 11-cycle gain loop at ss
 with scan flops, the derate and the uncertainty, the SRAM read path, the lane
 window and spread, the core clock insertion from the west-edge pin (which
 misses by 0.28 ns in layout, run cts-gate), the port

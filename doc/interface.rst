@@ -239,10 +239,9 @@ start bits differ, one lane's FIFO holds 12 words while the other's is empty,
 either lane is reset, or one lane has slipped. A fault ends the packet being
 received, and the lanes wait for their next common start. A slip is found at a
 pop, and the pair popped with it is still passed on. A slip while the lanes are
-unpaired, or while valid is low, has no effect and is not reported. Release 1.0
-has no slip check, and there a slip stays unseen until both lanes restart
-together. Words without a start bit that arrive while the
-lanes are unpaired are discarded and counted.
+unpaired, or while valid is low, has no effect and is not reported. Words
+without a start bit that arrive while the lanes are unpaired are discarded and
+counted.
 
 
 Gain bus

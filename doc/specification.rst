@@ -658,9 +658,6 @@ FIFO stops its lane, which the other lane then reports as unpaired. A slip keeps
 the tags equal, because each lane counts its own samples, so it is found from
 the fill levels instead.
 
-Release 1.0 has no slip check. It was added as an ECO in release 1.1 (see Lane
-slip ECO).
-
 Slip detection
 --------------
 
@@ -742,8 +739,7 @@ it. The slip is then reported at the next common start, where that word meets
 the other lane's start word as a mismatch, and the new session pairs a few
 cycles later. No packet can be on air at a pause, so no frame is lost, and only
 the report comes late. A timeout on a lone word would report it sooner, but it
-would also take over from the unpaired rule whenever a lane stops, which would
-change release 1.0's faults.
+would also take over from the unpaired rule whenever a lane stops.
 
 Lane phase
 ~~~~~~~~~~
