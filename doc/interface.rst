@@ -239,10 +239,9 @@ start bits differ, one lane's FIFO holds 12 words while the other's is empty,
 either lane is reset, or one lane has slipped. A fault ends the packet being
 received, and the lanes wait for their next common start. A slip is found at a
 pop, and the pair popped with it is still passed on. A slip while the lanes are
-unpaired, or while valid is low, has no effect and is not reported. Release 1.0
-has no slip check, and there a slip stays unseen until both lanes restart
-together. Words without a start bit that arrive while the
-lanes are unpaired are discarded and counted.
+unpaired, or while valid is low, has no effect and is not reported. Words
+without a start bit that arrive while the lanes are unpaired are discarded and
+counted.
 
 
 Gain bus
@@ -290,7 +289,8 @@ A frame is the PSDU bytes in the order received (the first bit received in bit
 0), followed by a 4-byte status record. The status word is sent least
 significant byte first, and ``mac_last`` is high on its fourth byte only. A
 frame may have no PSDU bytes, for example after a header error. After a core
-reset the first frame is a status-only RESET record.
+reset the first frame is a status-only RESET record with gain 127, that is the
+status word 0x07F00006 (bytes 06 00 F0 07).
 
 .. list-table:: Status word
    :header-rows: 1
@@ -652,10 +652,14 @@ Configuration and status transfer
 A write to a configuration register is read back at once. The core takes the
 whole bundle in one cycle, so a unit never sees a mix of old and new values,
 and the bundle is in use in the core within 32 ``hclk`` cycles after the write's
-data phase, when neither domain is in reset. Each unit applies it from its next
-decision: detection and the AGC at the next symbol end, and a new window at the
+data phase, when neither domain is in reset. Each unit then takes the fields of
+one decision together and keeps them for that decision. The AGC takes its
+fields as each symbol's peak reaches it, so a load applies from its next symbol
+end. Detection takes ``bnd_shift``, ``run_len`` and ``par_level`` as the first
+sample of each symbol (position 0) is accumulated, so a load in mid-symbol
+applies from the following symbol. A new window is compared just before the
 next position 0, where it restarts the accumulation if it differs from the one
-in force.
+in force. The specification gives the cycles under Power tracker and AGC.
 
 Status snapshots are taken one after another without pause. A change in the
 core shows in the registers within 32 ``hclk`` cycles. While the core is in
@@ -681,9 +685,15 @@ Where requests meet
        the values it took, and another transfer with the values of that time
        follows when the handshake is idle. After several writes in one
        transfer, only the last values are sure to reach the core.
-   * - A configuration load in the same cycle as a unit's decision
-     - The order is free. That decision uses either the old or the new values,
+   * - A configuration load in the cycle in which a unit takes the fields of a
+       decision
+     - The order is free. That decision uses either all old or all new values,
        and every later one uses the new.
+   * - A configuration load while an AGC decision or a symbol's detection is
+       under way
+     - The decision uses the fields taken at its start, the AGC's with the
+       symbol's peak and detection's with the symbol's position 0, all old.
+       The load applies from the next symbol.
    * - A status read while a snapshot arrives
      - The read returns the snapshot held at the end of its address phase,
        whole. Registers read in separate transfers may come from different
@@ -710,17 +720,23 @@ Where requests meet
      - The order is free. The frame closes with OK or with the fault's code,
        always with exactly one record.
    * - A lane fault while symbols popped before it are still in the live path
-     - The order is free. The join stops at once, but a symbol whose last sample
-       was popped before the fault reaches the AGC and the estimate count 7
-       cycles after its pop, and the detection decision 23 cycles after it. Its
-       gain step, estimate symbol and detection can each come before or after
-       the fault. When the fourth estimate symbol comes after it, no estimate is
-       latched and CFO keeps its previous value. A detection after it holds the
-       sequencer in estimate until the next session start.
+     - The order is free. The join pops nothing after the fault, but a symbol
+       whose last sample was popped before it reaches the AGC and the estimate
+       count 7 cycles after its pop, and the detection decision 23 cycles after
+       it. Its gain step, estimate symbol and detection can each come before or
+       after the fault. When the fourth estimate symbol comes after it, no
+       estimate is latched and CFO keeps its previous value. A detection after
+       it holds the sequencer in estimate until the next session start.
    * - A gain step due at the symbol end that starts the replay
      - No step is taken.
    * - A window change in mid-symbol
-     - The accumulation restarts at the next position 0.
+     - The accumulation restarts at the next position 0. A load that reaches
+       the core in the cycle of a position 0 is taken at the next one, and a
+       restart at that position 0 takes the window of the cycle before.
+   * - A window restart in the symbol before the restart that a packet end
+       requested
+     - The sequencer returns to search and releases the gain at the end of the
+       symbol that the requested restart starts.
 
 
 Resets during traffic
@@ -746,7 +762,12 @@ Resets during traffic
        from the next common start of both lanes.
    * - ``adc_*_rst_n`` falls while paired
      - One lane fault is counted. An open frame closes with LANE_FAULT, the
-       packet sequencer returns to search, and the gain is released.
+       packet sequencer returns to search, and the gain is released. The core
+       takes the fall through a two-flop synchronizer on ``core_clk``, so the
+       fault is registered at the third ``core_clk`` edge after the pin falls
+       when the pin meets the synchronizer's setup time, and at the fourth
+       otherwise. Pairs already in both FIFOs can still leave the join up to
+       the second edge.
    * - ``adc_*_rst_n`` falls while unpaired
      - No fault is counted.
    * - A lane sample while that lane is in reset, or in the two lane clock

@@ -109,10 +109,13 @@ Each domain has its own active-low reset pin, asserted asynchronously.
      - Released
    * - ``core_rst_n``
      - the core domain, and both sides of both lane FIFOs
-     - through ``rxfe_reset_sync`` on each clock it reaches
+     - through ``rxfe_reset_sync`` on each clock it reaches, and through the
+       two lane reset synchronizers on ``core_clk``
    * - ``adc_i_rst_n``
-     - the I capture and FIFO write side, and the I FIFO read side
-     - through ``rxfe_reset_sync`` on ``adc_i_clk`` and on ``core_clk``
+     - the I capture and FIFO write side at once, and the I FIFO read side at
+       a ``core_clk`` edge
+     - through ``rxfe_reset_sync`` on ``adc_i_clk``, and through a two-flop
+       synchronizer on ``core_clk``
    * - ``adc_q_rst_n``
      - as ``adc_i_rst_n`` for the Q lane
      - as ``adc_i_rst_n``
@@ -120,12 +123,29 @@ Each domain has its own active-low reset pin, asserted asynchronously.
      - the ``hclk`` domain
      - directly, since the fabric releases it synchronously to ``hclk``
 
-Both sides of a lane FIFO are reset together and released in their own domains.
+A core reset clears both sides of a lane FIFO at once, and each side is
+released in its own domain. A lane reset clears its capture flops and FIFO write
+side at once. The join and the other lane's read pointers do not take it, so it
+reaches the core only through a two-flop synchronizer on ``core_clk``
+(``u_lane_i_reset_state_sync``, ``u_lane_q_reset_state_sync``). From the second
+``core_clk`` edge after the pin falls, the join sees the lane in reset, and at
+the next edge that lane's read pointers clear. They stay at 0 until the second
+edge after the pin rises, when the join sees the lane out of reset. Pairs
+written before the reset can leave the join until the join sees it.
+
+The write pointer drops to 0 as soon as the lane reset reaches it, and its
+synchronizer must not show the drop before the lane reset synchronizer shows
+the reset. The pin must therefore reach the first stage of the lane reset
+synchronizer earlier than the dropped pointer reaches the first stage of the
+pointer synchronizer, by more than the ``core_clk`` skew between the two
+stages. The constraints do not time this order.
+
 ``hresetn`` is timed as an ``hclk`` input with recovery and removal checks. A
 synchronizer on it would keep the slave in reset for two edges after the fabric
 had released it, with ``HREADYOUT`` high, and a transfer in the first cycle
 would then be lost. In ``scan_mode`` the reset synchronizers pass their input
-straight through.
+straight through. The lane reset synchronizers on ``core_clk`` feed only
+synchronous logic and have no bypass.
 
 A reset of one domain alone does the following. The reset values at the ports
 are listed in the interface document.
@@ -403,28 +423,45 @@ At the end of each symbol, after its last update, the tracker gives:
   on that symbol took a boundary 18 samples off and lost 11 Mb/s frames in the
   reference model.
 
+The tracker takes ``bnd_shift``, ``run_len`` and ``par_level`` together once a
+symbol, in the cycle in which the symbol's position 0 updates its sum. That is
+three cycles after position 0 reaches the tracker, and nine after it leaves its
+lane FIFO. The boundary search uses that ``bnd_shift`` at every position, and
+detection uses that ``run_len`` and ``par_level`` for the same symbol. A load
+that arrives later applies from the next symbol.
+
 A restart clears every sum, the slot and ``fill``. It is requested by a gain
 step, by a new window and by a packet end, and it takes effect at the next
 position 0. A session start restarts at once.
 
-The window in force is sampled at position 0 of each symbol. A configuration
-load, or an ``hclk`` reset that brings the default, changes only the configured
-window. At the next position 0 the tracker compares the configured window with
-the one in force, and if they differ the accumulation restarts there with the
-configured window. Otherwise nothing happens, so loads that change the window and
-change it back before the next position 0 (for example 4 and then 16 in
-consecutive AHB transfers while 16 is in force) restart nothing. A restart for
-any other reason also takes the configured window. The comparison is
-registered, so a window that reaches the tracker in the cycle of a position 0 is
-taken at the next one.
+The window in force changes only at a restart. A configuration load, or an
+``hclk`` reset that brings the default, changes only the configured window. In
+the cycle before each position 0 reaches it, the tracker compares the configured
+window with the one in force, and if they differ the accumulation restarts at
+that position 0 with the window compared. Otherwise nothing happens, so loads
+that change the window and change it back before that cycle (for example 4 and
+then 16 in consecutive AHB transfers while 16 is in force) restart nothing. A
+restart for any other reason also takes the configured window of the cycle
+before the position 0. A window that reaches the tracker in the cycle of a
+position 0 is therefore taken at the next one. For example, with 16 in force,
+loads of 4 and then 16 whose second bundle reaches the tracker in the cycle of
+a position 0 restart there with 4 and at the next position 0 with 16.
+
+The window is compared one cycle before position 0 reaches the tracker and the
+detection fields are taken three cycles after, so one load that lands between
+the two gives that symbol the old window and the new detection fields. This is
+allowed, because the window restart is a decision of its own.
 
 A packet end restarts at a symbol fixed by the replay, not by when the end is
 known. The demodulator reports the session index *h* of the sample whose
 decision produced the packet's last event (a Barker symbol's late sample, or
 the late sample of a CCK symbol's chip 7), and the live path restarts at session
 symbol ``h // 44 + 2``, or at the next symbol if it has already reached that
-one. The live path also returns to search and releases the gain there. This
-keeps the gain strobes after a packet independent of how far the replay lags.
+one. The live path returns to search and releases the gain at the end of the
+symbol that this restart starts. A restart by a window change at an earlier
+position 0 does not end the wait, and one at the same position 0 coincides
+with the requested restart. This keeps the gain strobes after a packet
+independent of how far the replay lags.
 
 Detection run
 -------------
@@ -443,8 +480,9 @@ detected when the run reaches ``run_len`` in search.
 
 The decision waits for the 44 updated sums and the division. Counted as for the
 gain loop, from the cycle in which the symbol's last sample leaves its lane
-FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` in use in
-that cycle, and the sequencer's state changes in cycle 24.
+FIFO, it is taken in cycle 23 with the ``run_len`` and ``par_level`` that the
+tracker took with the symbol's ``bnd_shift`` (see Power tracker), and the
+sequencer's state changes in cycle 24.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +523,10 @@ Otherwise, if ``|step_db| > deadband``, the new gain is
 limits cross. If the new gain differs from the old, ``gain_code`` takes it with
 a one-cycle ``gain_strobe``, the hold-off count is loaded from ``holdoff`` and
 the tracker restarts. A change of the limits applies from the next step, with no
-immediate re-clamp.
+immediate re-clamp. Each decision takes ``target_q``, ``deadband``,
+``gain_min``, ``gain_max`` and ``holdoff`` from one configuration bundle, which
+is copied in the cycle in which the symbol's peak reaches the AGC. The copy adds
+no cycle to the gain loop.
 
 The default ``holdoff`` skips two symbols. After a step from symbol *k*, the
 first measurement used is that of symbol *k* + 3, whose matched-filter span
@@ -605,7 +646,8 @@ and goes back to unpaired in these cases:
 * The heads' tags differ, or their start bits differ (mismatch). Nothing is
   popped, and the start word that remains waits for its partner.
 * One FIFO holds 12 words or more while the other is empty (unpaired).
-* Either lane's read side is in reset (lane reset). This is reported once.
+* Either lane is seen in reset on ``core_clk`` (lane reset, see Resets). This
+  is reported once.
 * A pop shows that one lane has slipped by a sample or more (slip, below). The
   pair popped in that cycle still goes out.
 
@@ -615,9 +657,6 @@ bits and tags show a lane that stops or restarts on its own, and an overflowing
 FIFO stops its lane, which the other lane then reports as unpaired. A slip keeps
 the tags equal, because each lane counts its own samples, so it is found from
 the fill levels instead.
-
-Release 1.0 has no slip check. It was added as an ECO in release 1.1 (see Lane
-slip ECO).
 
 Slip detection
 --------------
@@ -700,8 +739,7 @@ it. The slip is then reported at the next common start, where that word meets
 the other lane's start word as a mismatch, and the new session pairs a few
 cycles later. No packet can be on air at a pause, so no frame is lost, and only
 the report comes late. A timeout on a lone word would report it sooner, but it
-would also take over from the unpaired rule whenever a lane stops, which would
-change release 1.0's faults.
+would also take over from the unpaired rule whenever a lane stops.
 
 Lane phase
 ~~~~~~~~~~
@@ -731,10 +769,10 @@ Other cases
 * Two slips that cancel can go unreported if the second comes before the first
   is found. Pairing is right again after the second, and the samples between
   them were paired one apart. Two slips that add are reported.
-* A lane reset in the cycle of a slip is reported as the lane reset. A tag or
-  start mismatch stops the pop, so it is reported as the mismatch. After any
-  fault the join is unpaired, and a later slip or lane reset is not reported
-  again before the next common start.
+* A lane reset that reaches the join in the cycle of a slip is reported as the
+  lane reset. A tag or start mismatch stops the pop, so it is reported as the
+  mismatch. After any fault the join is unpaired, and a later slip or lane
+  reset is not reported again before the next common start.
 
 A slip counts in ``lane_faults`` with the other lane faults, ends a frame in
 progress with LANE_FAULT, and leaves the lanes waiting for their next common
@@ -938,9 +976,15 @@ Crossings
    * - lane FIFO words
      - ``core_clk``
      - qualified by the synchronized write pointer
-   * - ``core_rst_n``, ``adc_i_rst_n``, ``adc_q_rst_n``
-     - each clock they reach
+   * - ``core_rst_n``
+     - each clock it reaches
      - reset synchronizer
+   * - ``adc_i_rst_n``, ``adc_q_rst_n``
+     - the lane's own clock
+     - reset synchronizer
+   * - ``adc_i_rst_n``, ``adc_q_rst_n``
+     - ``core_clk``
+     - two-flop synchronizer, asserted and released at a ``core_clk`` edge
    * - configuration bundle
      - ``hclk`` to ``core_clk``
      - four-phase request and acknowledge, idle at 0, bundle held until
@@ -959,7 +1003,9 @@ Crossings
 A write during a configuration transfer marks the bundle for another transfer
 once the handshake is idle. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of 12.5 ns with ``set_false_path -hold``
-and has its ``[[crossing]]`` entry in the sign-off file.
+and has its ``[[crossing]]`` entry in the sign-off file. In functional mode the
+lane reset pins count from ``core_clk`` with no input delay, only so that this
+bound times their path into the synchronizer.
 
 
 Floorplan
