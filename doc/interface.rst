@@ -263,7 +263,10 @@ the second or third ``core_clk`` edge after the write, and the specification's
 gain loop of 14 cycles.
 
 ``gain_strobe`` never pulses while a packet is being received, that is, from the
-replay start until the frame's status record or the abandon of the search.
+replay start until the frame's status record or the abandon of the search. The
+gain stays held after that until the live path returns to search, at the end of
+the symbol that the restart after the packet starts (specification, Power
+tracker).
 
 
 MAC stream
