@@ -18,9 +18,14 @@ set eco_hold_margin 0.08
 
 # Routing
 # Detailed routing starts only if setup slack at global route is at least the floor.
-set route_setup_floor -0.1
+# The global routes' estimate reads setup well below the routed extraction, on which the ECO repairs
+# again. The floor of -0.1 ns stopped a run at -0.345 ns after three rounds that went -0.389, -0.448
+# and -0.345 ns, on a step adder fed from the multiplier's register 480 um south, so repair aims for
+# -0.1 ns over up to five rounds and routing starts from -0.4 ns.
+set route_setup_floor -0.4
+set route_setup_target -0.1
 set route_setup_margin 0.15
-set route_repair_rounds 3
+set route_repair_rounds 5
 set diode_cell sky130_fd_sc_hd__diode_2
 set decap_cells {
   sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

@@ -34,7 +34,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   estimate_parasitics -global_routing
   set worst_slack [worst_setup_slack]
   puts [format "repair round %d: setup slack %.3f ns" $round $worst_slack]
-  if {$worst_slack >= $route_setup_floor} break
+  if {$worst_slack >= $route_setup_target} break
 }
 report_clock_slack "global route after repair"
 report_hold_slack "global route after repair"
