@@ -2412,6 +2412,35 @@ module rxfe_tb;
     u_radio.strobes.delete();
   endtask
 
+  // A target above any measure steps the gain up only, so at the upper limit no strobe may come.
+  // AGC_TARGET 512 sets bit 9 of the target, which the other checks never use.
+  task automatic agc_high_target();
+    localparam int NOISE_LEVEL = 16;
+    localparam logic [31:0] HOLD_LIMITS = 32'h0000_7564;
+    int settled;
+
+    reg_write(REG_AGC_LIMITS, HOLD_LIMITS);
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_NOISE, 0, 64'h7FFF_FFFF, NOISE_LEVEL);
+    u_radio.start_stream(16);
+    wait_symbols(12);
+    settled = u_radio.code_at_cycle(64'h7FFF_FFFF_FFFF, 127);
+    if (settled != 117) fail($sformatf("review: gain %0d on noise before the high target, expected 117", settled));
+    u_radio.strobes.delete();
+
+    // hold the high target for four symbols
+    reg_write(REG_AGC_TARGET, 32'd512);
+    wait_symbols(4);
+    reg_write(REG_AGC_TARGET, 32'd80);
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    if (u_radio.strobes.size() > 0) begin
+      fail($sformatf("review: %0d gain strobes with AGC_TARGET 512 at the upper limit, first code %0d",
+                     u_radio.strobes.size(), u_radio.strobes[0].code));
+    end
+    u_radio.strobes.delete();
+  endtask
+
   // The first stream's I edges come 1 ns after a core edge, clear of the lane drift over a stream.
   task automatic agc_bundle_sweep();
     localparam longint FIRST_PLACE_PS = 1000;
@@ -2427,6 +2456,7 @@ module rxfe_tb;
 
     agc_bundle_stream(FIRST_PLACE_PS, early);
     agc_bundle_stream(FIRST_PLACE_PS + core_period_ps, late);
+    agc_high_target();
     wait_ns(1000);
     reg_read(REG_PACKETS, packets);
     if (packets[31:16] != 16'h0) fail($sformatf("review: %0d detections on noise during the AGC bundle writes",
