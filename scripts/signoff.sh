@@ -91,6 +91,10 @@ sign_off_level() {
     # The block's share of the lane phase bound, which the slip rule brings
     step lane_phase_$corner ${prefix}lane_phase env PHASE_DATABASE="$build/final.odb" PHASE_CORNER=$corner \
       PHASE_SPEF="$spef" $openroad_run scripts/lane_phase.tcl
+
+    # A lane reset reaches its synchronizer on core_clk ahead of the write pointer's drop
+    step lane_reset_order_$corner ${prefix}lane_reset_order env ORDER_DATABASE="$build/final.odb" ORDER_CORNER=$corner \
+      ORDER_SPEF="$spef" $openroad_run scripts/lane_reset_order.tcl
   done
 
   # SRAM input slew at ss, on the extraction of the slow corner
