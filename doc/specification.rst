@@ -138,7 +138,9 @@ synchronizer must not show the drop before the lane reset synchronizer shows
 the reset. The pin must therefore reach the first stage of the lane reset
 synchronizer earlier than the dropped pointer reaches the first stage of the
 pointer synchronizer, by more than the ``core_clk`` skew between the two
-stages. The constraints do not time this order.
+stages and their setup and hold times. The constraints do not time this order.
+``scripts/lane_reset_order.tcl`` measures it on the layout at each corner, on
+sign-off's extraction, as part of ``make signoff``.
 
 ``hresetn`` is timed as an ``hclk`` input with recovery and removal checks. A
 synchronizer on it would keep the slave in reset for two edges after the fabric
