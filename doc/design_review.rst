@@ -805,3 +805,120 @@ level above the leaves), the enable hold at ff (0.011 to 0.038 ns of gating
 hold, with the gate clocked before the enable is launched), ``scan_en``
 changing while a gate is closed (a latch-based gate makes no glitch),
 asynchronous resets behind a gate, and the crossing constraints.
+
+
+Sixth review: configuration bundles and resets
+==============================================
+
+This review covers release 1.3, which mends faults of release 1.2 in the
+configuration bundles, the return to search and the lane resets. Cases C1 to
+C6 were found by tests against the RTL of 1.2 and by a four-state simulation,
+C7 by sign-off's crossing check once its reset entries named their
+registers, and C8 to C10 by reading the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - After a core reset the RESET record read 0x00000006, with gain 0,
+       where the Status word gives 127 for RESET.
+     - medium
+     - Fixed: the record is 0x07F00006, in the RTL and the model.
+     - test=stalls (case overflow); test=reset_core compares the record
+       after a core reset in mid-traffic, where the test vectors still
+       carry gain 0 (C10)
+   * - C2
+     - A DETECT load in mid-symbol changed ``bnd_shift`` between positions
+       of one boundary search, and the boundary came from neither shift (0
+       where the old shift gives a position among 33 to 43 and the new one
+       10). The shift and the run length of one decision could also come
+       from different bundles.
+     - high
+     - Fixed: the tracker takes ``bnd_shift``, ``run_len`` and
+       ``par_level`` together once per symbol and hands the last two to
+       detection with the statistics.
+     - test=review, boundary shift (48 of 300 reads from neither shift
+       before the fix, none after)
+   * - C3
+     - A window changed and changed back in consecutive transfers restarted
+       the accumulation with the window in force instead of the one that
+       the registered comparison saw.
+     - low
+     - Fixed: a restart loads the registered copy that was compared.
+     - test=review, window pairs
+   * - C4
+     - A window restart after a packet's end ended the wait for the
+       restart that the end requested, so the sequencer returned to search
+       and released the gain one symbol early.
+     - medium
+     - Fixed: the wait ends only on a symbol restarted by the request.
+     - test=review, window before the resume (strobe for symbol 187
+       instead of 188 before the fix)
+   * - C5
+     - The AGC read the target, the deadband and the limits in three
+       stages a cycle apart, so a bundle between them gave one decision the
+       old deadband and the new limits, and a strobe that neither bundle
+       allows.
+     - medium
+     - Fixed: the AGC copies the bundle with each symbol's measurement, at
+       no cost in the gain loop (11 cycles).
+     - test=review, AGC bundle sweep (2 strobes before the fix, at every
+       core cycle of a symbol)
+   * - C6
+     - A lane reset's assertion reached the join and the other lane's read
+       pointers combinationally, which it does not reset, so a fall near a
+       ``core_clk`` edge could update part of a pointer or lose the lane
+       fault.
+     - high
+     - Fixed: each lane reset enters the core through a two-flop
+       synchronizer on ``core_clk``, which stops the join and clears the
+       lane's read pointers at a clock edge. The lane fault comes two
+       cycles later than in 1.2.
+     - sign-off's crossing check (C7); test=reset_lane and test=pairing
+   * - C7
+     - Sign-off's reset crossing entry named no registers, so it passed any
+       crossing from the reset pins, the fault of C6 among them.
+     - medium
+     - Fixed: the entry is split by reset, and each names the synchronizer
+       stages and registers that its reason covers. On the RTL of 1.2 the
+       narrowed check fails with eight unlisted crossings; on 1.3 it passes.
+       The check stops at a register that the reset clears, so a path from
+       such a register into logic that the reset does not clear is not
+       followed.
+     - sign-off's crossing check
+   * - C8
+     - The write pointer drops to 0 on a lane reset at once, and the read
+       side must see the reset first. The order depends on the two paths'
+       delays, which the constraints do not time.
+     - medium
+     - Measured on the layout at each corner by
+       ``scripts/lane_reset_order.tcl``; no fault in RTL simulation can show
+       it.
+     - ``make signoff``
+   * - C9
+     - The handshake senders' held bundles have no reset, and their load
+       enables come from flops that a reset clears. A reset asserted near a
+       clock edge while a request is in flight (the core reset for the
+       status snapshot, ``hresetn`` for the configuration bundle) can load
+       part of a bundle that the receiver is still taking, so one snapshot
+       or bundle can be mixed.
+     - low
+     - Open. Ordering the reset against the receiver's take needs another
+       synchronizer stage in each handshake. A ``hresetn`` asserted on
+       ``hclk``, as the fabric's is timed, cannot cause it.
+     - reading of the RTL
+   * - C10
+     - The test vectors' second RESET record (case reset, after the core
+       reset in mid-traffic) carries gain 0, while the first record of every
+       case carries 127.
+     - medium
+     - Open: the vectors are locked. test=reset_core fails on those two
+       bytes, and coverage, mutants and gate simulation, which repeat every
+       run, are listed as open with it.
+     - test=reset_core
