@@ -55,64 +55,28 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed && ![$net isSpecial]} {
     incr touched
   }
 }
+puts "eco: [expr {[llength [$block getInsts]] - [llength [dict keys $before inst:*]]}] cells added, $touched nets changed"
 
-# Drop the wires of the cells beside every new, resized or moved cell
-# A new cell that abuts an old one can leave a pin of the old one without an access point among the
-# old wires, which stops the detailed router (DRT-1231 on a RESET_B pin beside a hold buffer), so the
-# nets of every cell within 2 um in its row or the rows above and below are routed again.
-set bin_size 20000
-set reach_x 2000
-set reach_y 2720
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
-      dict lappend bins $x,$y $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before inst:$name] && [dict get $before inst:$name] eq [dict get $after inst:$name]} continue
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $reach_x}]
-  set x_max [expr {[$box xMax] + $reach_x}]
-  set y_min [expr {[$box yMin] - $reach_y}]
-  set y_max [expr {[$box yMax] + $reach_y}]
-  for {set x [expr {$x_min / $bin_size}]} {$x <= $x_max / $bin_size} {incr x} {
-    for {set y [expr {$y_min / $bin_size}]} {$y <= $y_max / $bin_size} {incr y} {
-      if {![dict exists $bins $x,$y]} continue
-      foreach other [dict get $bins $x,$y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set neighbour_nets 0
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+# Drop every signal wire
+# With the untouched wires kept, the detailed router stopped with DRT-1231 (no access point) on the
+# RESET_B pin of a flop that no new cell stood beside, in both clones of fe411c5, also after the nets
+# of every cell near a change were dropped too. Every net is therefore routed in detail again.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
-    incr neighbour_nets
+    incr dropped
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [llength [dict keys $before inst:*]]}] cells added, $touched nets to reroute,\
-  $neighbour_nets of them beside [dict size $neighbours] cells near the changes"
+puts "eco: $dropped nets to reroute"
 
-# Route the changes
+# Route every net
 # Incremental global routing on this database stopped the first timing repair (GRT-0703), so every net is
-# routed globally again. The detailed router keeps the wires that are left and routes the rest.
+# routed globally again.
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
