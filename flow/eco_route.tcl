@@ -81,6 +81,13 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $build_dir/eco.congestion.rpt
+
+# Repair antennas on the global routes, as the routing stage does
+# Left to the rounds after detailed routing, 113 nets took so many diodes that the incremental global
+# route stopped (GRT-0232).
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
 detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
 
 # Repair antennas that the new routes break, rerouting after each round
