@@ -38,6 +38,89 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Keep every tie cell a site clear of its neighbours
+# A conb_1 that abuts some cells (o21ai_0 in run mend-b) breaks npc.2 in the GDS. Each tie cell with a
+# neighbour on either side moves, within its row, to the nearest gap that leaves a site free on both
+# sides. The detailed placer crashed with padding on the tie cells (in checkPadding), so this is done
+# here. The whole design is routed again below, so a move costs nothing.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set macro_boxes {}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    continue
+  }
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+# Return the index of a tie cell that abuts a neighbour in a sorted row, or -1
+proc abutting_tie {cells} {
+  for {set index 0} {$index < [llength $cells]} {incr index} {
+    lassign [lindex $cells $index] x_min x_max inst
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    if {$index > 0 && [lindex $cells [expr {$index - 1}] 1] == $x_min} {
+      return $index
+    }
+    if {$index + 1 < [llength $cells] && [lindex $cells [expr {$index + 1}] 0] == $x_max} {
+      return $index
+    }
+  }
+  return -1
+}
+
+set tie_moves 0
+dict for {y cells} $row_cells {
+  set cells [lsort -integer -index 0 $cells]
+  while {[set index [abutting_tie $cells]] >= 0} {
+    lassign [lindex $cells $index] x_min x_max inst
+    set width [expr {$x_max - $x_min}]
+    set best ""
+    for {set gap 1} {$gap < [llength $cells]} {incr gap} {
+      if {$gap == $index || $gap == $index + 1} continue
+      set gap_start [lindex $cells [expr {$gap - 1}] 1]
+      set gap_end [lindex $cells $gap 0]
+      if {$gap_end - $gap_start < $width + 2 * $site_width} continue
+      set place [expr {$gap_start + $site_width}]
+      set in_row 0
+      foreach span [dict get $row_spans $y] {
+        if {$place >= [lindex $span 0] && $place + $width <= [lindex $span 1]} {
+          set in_row 1
+        }
+      }
+      if {!$in_row} continue
+      set under_macro 0
+      foreach macro $macro_boxes {
+        lassign $macro macro_x_min macro_y_min macro_x_max macro_y_max
+        if {$place < $macro_x_max && $place + $width > $macro_x_min && $y < $macro_y_max && $y + $row_height > $macro_y_min} {
+          set under_macro 1
+        }
+      }
+      if {$under_macro} continue
+      set distance [expr {abs($place - $x_min)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $place]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 41 "no gap in the row at y = $y for tie cell [$inst getName]"
+    }
+    set place [lindex $best 1]
+    $inst setLocation $place [lindex [$inst getLocation] 1]
+    set cells [lsort -integer -index 0 [lreplace $cells $index $index [list $place [expr {$place + $width}] $inst]]]
+    incr tie_moves
+  }
+}
+puts "eco: $tie_moves tie cells moved clear of their neighbours"
+check_placement -verbose
 global_connect
 
 # Drop the wires of every net whose pins changed or moved
