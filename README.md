@@ -33,8 +33,8 @@ moved to commit `63ad2ea`, which changes only the ECO scripts and the README,
 so every stage up to routing had the same inputs at both commits, and the
 ECO, finishing and `make release` ran at `63ad2ea`. The record run beside it,
 gate-final (`make signoff` in a second clean clone, the same way), wrote
-`runs/signoff.csv`. Commits after `63ad2ea` add run records and documents
-only. Runs gate-sign and gate-fix (`runs/gate-sign.rst`, `runs/gate-fix.rst`)
+`runs/signoff.csv` at the time. The commits from `63ad2ea` to `789cce7`
+add run records and documents only. Runs gate-sign and gate-fix (`runs/gate-sign.rst`, `runs/gate-fix.rst`)
 hold the earlier 1.2 figures. The 1.1 and 1.0 figures come from the runs
 that their sections name.
 
@@ -80,7 +80,7 @@ extraction (`flow/clock_nets.tcl`).
 Release 1.2 is signed off: `make release` at `63ad2ea` (run gate-release)
 gave SIGNOFF PASS under the release bars, and every project script passed.
 Its record check compared the run with run gate-sign's `runs/signoff.csv`;
-the file now holds run gate-final's figures. The specification's Gate table gives each gate's flops, duty, enable budget and
+run gate-final's figures stood in it until release 1.3. The specification's Gate table gives each gate's flops, duty, enable budget and
 expected saving, and `doc/design_review.rst` holds the review of the gating
 (P1 to P4, G1 to G16).
 
