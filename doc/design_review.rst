@@ -788,11 +788,11 @@ gated RTL, with the kit's views and small timing runs.
        0.760 ns in one clone and 0.733 ns in the other). The flow does not
        repeat exactly at a fixed thread count.
      - medium
-     - Open on this branch. Branch ``cts-order`` sorts the regions by the
-       buffer's name; two runs of the stage on one scan database then wrote
-       the same database byte for byte. It has not been routed or signed off.
-     - clock tree stage, two clean clones of ``18b578a`` and two runs of
-       branch ``cts-order``
+     - Fixed in release 1.3: the stage sorts the regions by the buffer's
+       name. Two clean clones of release 1.3 (runs mend-a and mend-b, 7
+       threads) wrote every database the same byte for byte, and GDS files
+       that differ only in their header dates.
+     - runs mend-a and mend-b
 
 These were checked and held: the views' clock-pin energies (2.21, 1.50 and
 1.53 mW a pin at 80 MHz, 20.98 mW in all), the SRAM saving from the gates

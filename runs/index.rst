@@ -24,6 +24,11 @@ electrical check on one clock net; gate-final and gate-release ran the ECO
 of ``63ad2ea`` on the routed databases of two clean clones of ``18b578a``,
 with ``make signoff`` and ``make release``: gate-release is release 1.2
 (``runs/gate-release.rst`` records all three).
+Mend-gr, mend-npc, mend-b and mend-a are release 1.3 in two clean clones
+(``runs/mend.rst``): mend-gr stopped at global route at ``af2b2cb``,
+mend-npc failed sign-off's drc on one npc.2 at ``8bd52b5``, and mend-b is
+release 1.3's sign-off run, open only on the test vectors; mend-a built the
+same databases as mend-b and was not signed off.
 
 =========== ============= ======== ======== ============ ================ ======= ============ ==============
 Run         Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL
@@ -47,4 +52,8 @@ gate-fix    part sign-off +0.591   0        +0.069       0 (global route) not ru
 gate-rec    sign-off      +0.597   0        +0.072       0 (global route) 0       44.0%        commit 18b578a
 gate-final  sign-off      +0.599   0        +0.051       0 (global route) 0       44.0%        commit 63ad2ea
 gate-release release      +0.590   0        +0.066       0 (global route) 0       44.0%        commit 63ad2ea
+mend-gr     global route  -0.345   -0.424   not measured 0 (global route) not run not measured commit af2b2cb, both clones
+mend-npc    sign-off      +0.385   0        +0.072       0 (global route) 1       44.2%        commit 8bd52b5
+mend-b      sign-off      +0.384   0        +0.074       0 (global route) 0       44.2%        commit 753e7ef
+mend-a      ECO, finish   not run  not run  not run      0 (global route) not run not measured commit 753e7ef, same databases as mend-b
 =========== ============= ======== ======== ============ ================ ======= ============ ==============

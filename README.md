@@ -9,22 +9,31 @@ own Yosys and OpenROAD scripts, at an 80 MHz core clock with six SRAM macros,
 on a die of 2,970.68 x 1,490.56 um. Release 1.1 added a check for a slipped
 converter lane. Release 1.2 gates the clocks by unit and enable group, which
 cut the power on the workload from 115.7 mW to 75.4 mW (goal: 98.0 mW or
-less) on the same outline and pins.
+less) on the same outline and pins. Release 1.3 mends how the tracker,
+detection and the AGC take a configuration bundle, the return to search after
+a packet, the RESET record's gain and the way a lane reset reaches the core.
 
-![Routed design](runs/images/gate-release-layout.png)
+![Routed design](runs/images/mend-layout.png)
 
-The picture shows the routing metals of the GDS of run `gate-release`
-(release 1.2, see `runs/`), with four SRAMs in the north row, two behind the
-MAC pins, and `core_clk` entering from the north edge between the second and
-third.
+The picture shows the routing metals of the GDS of run `mend-b` (release
+1.3, see `runs/`), with four SRAMs in the north row, two behind the MAC pins,
+and `core_clk` entering from the north edge between the second and third.
 
 ## Status
 
 | Release | Commit | Sign-off |
 |---|---|---|
+| 1.3, bundle and reset mends | `753e7ef` | not signed off: `make signoff` (run mend-b) gave `SIGNOFF OPEN pianette_rxfe (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record`, open only on the test vectors' second RESET record (test=reset_core, and coverage, mutants and gate simulation, which repeat that run); every other check and every project script passed |
 | 1.2, clock gating | `63ad2ea` | signed off, run gate-release: `make release` gave `SIGNOFF PASS pianette_rxfe: 29 passed`, and every project script passed; the bench runs 48 s against 40 s (open), and the flow does not repeat exactly at a fixed thread count (open, design review G16) |
 | 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
 | 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
+
+The 1.3 section's figures come from run mend-b (`runs/mend.rst`), `make
+signoff` in a clean clone of `753e7ef` with an empty build folder and 7
+threads, whose stages up to routing ran at earlier commits with the same
+inputs (the record says which); it wrote `runs/signoff.csv`. Its twin, run
+mend-a, built the same databases byte for byte. Commits after `753e7ef`
+add run records and documents only.
 
 The 1.2 section's figures come from run gate-release
 (`runs/gate-release.rst`): a clean clone of commit `18b578a` with an empty
@@ -37,6 +46,65 @@ gate-final (`make signoff` in a second clean clone, the same way), wrote
 add run records and documents only. Runs gate-sign and gate-fix (`runs/gate-sign.rst`, `runs/gate-fix.rst`)
 hold the earlier 1.2 figures. The 1.1 and 1.0 figures come from the runs
 that their sections name.
+
+### Release 1.3
+
+Release 1.3 changes the RTL of 1.2 in six places and is laid out again from
+RTL on the same outline and pins:
+
+- The RESET record carries gain 127 (0x07F00006), as the Status word gives.
+- The power tracker takes `bnd_shift`, `run_len` and `par_level` together
+  once per symbol, so one boundary search and one detection decision use one
+  bundle, and a window restart takes the window that its comparison saw.
+- The return to search after a packet waits for the restart that the
+  packet's end requested; a restart by a window change no longer ends it.
+- The AGC copies its whole bundle with each symbol's measurement.
+- Each lane reset reaches the core through a two-flop synchronizer on
+  `core_clk`, which stops the join and clears the lane's read pointers at a
+  clock edge; sign-off's reset crossing entries now name the registers that
+  each reset may reach, and `scripts/lane_reset_order.tcl` checks on the
+  layout that a lane reset is seen before the write pointer's drop.
+
+The testbench's review run checks each bundle mend, and the reset_lane hold
+sweep runs from 245 to 305 ns. The flow now repeats exactly at a fixed thread
+count (design review G16): two clean clones built the same databases. The ECO
+routes the whole design again, keeps every tie cell a site clear of its
+neighbours, and repairs antennas on the global routes first.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Power on the workload | 98.0 mW at most (goal) | 75.55 mW | sign-off's power check, run mend-b |
+| Setup and hold, every mode and corner | slack 0 or more | setup +0.384 ns (func, ss), hold +0.074 ns (ff) | sign-off's slack check, run mend-b |
+| Clock pin slew | 150 ps at most at tt | 116.6 ps | sign-off's clocks check, run mend-b |
+| core_clk insertion, ss and ff | 3.5 ns or less | 3.394 / 1.263 ns | `scripts/core_clock.tcl`, run mend-b |
+| core_clk skew, ss and ff | 0.6 ns or less | 0.597 / 0.214 ns | as above |
+| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | I 0.072 / 1.161 ns, Q 0.147 / 1.266 ns at ss; I 0.028 / 0.448 ns, Q 0.063 / 0.487 ns at ff | `scripts/lane_spread.tcl`, run mend-b |
+| Block's share of the lane phase bound | 1.67 ns | 0.977 / 0.308 ns at ss / ff | `scripts/lane_phase.tcl`, run mend-b |
+| Lane reset ahead of the write pointer | margin above 0 | I 2.900 / 0.977 ns, Q 2.808 / 0.950 ns at ss / ff | `scripts/lane_reset_order.tcl`, run mend-b |
+| SRAM input slew at ss | 0.4 ns | all 288 within, worst 0.379 ns | `scripts/sram_slew.tcl`, run mend-b |
+| Utilization, IR drop, DRC, LVS, antennas | 45%, 3%, clean | 44.2%, 0.65%, 0 violations, 12 of 12, 0 nets | sign-off, run mend-b |
+| Crossings, RTL against layout, equivalence | pass | crossings 11 of 11 (4,469 crossings), rtl 7 of 7, equiv 6 of 6 | sign-off, run mend-b |
+| Scan shift, four-state simulation, views | pass | all 8 chains (8,334 flops); 5,720 output checks, 0 unknown; views read back | `make signoff`'s project scripts, run mend-b |
+| Bench | every run passes | 17 of 18 items: reset_core fails on the vectors' second RESET record (open) | sign-off's bench check, run mend-b |
+| Gate simulation | every run passes | 22 of 24: reset_core on both netlists (open, as above) | sign-off's gatesim check, run mend-b |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | not judged by sign-off (open, as above); 99.26% and 98.90%, 26 of 30 and 16 of 20 in a copy with the model's second RESET record | `-j 4 --only bench,coverage,mutants` in that copy at `2bdf5e1` |
+
+The test vectors are locked, and their second RESET record, after the core
+reset in mid-traffic of case reset, carries gain 0 where the Status word
+gives 127 and the model writes 06 00 f0 07, while the first record of every
+case carries 127 (design review C10). `tb/pending` lists the reset_core run and
+the checks that repeat it, so `make signoff` reads SIGNOFF OPEN on them and
+`make release`, whose bars allow nothing open, was not run. Once the vectors
+are corrected, `make release` at `753e7ef` or a later commit that changes only
+records and documents needs no other change.
+
+#### Rebuilding 1.3
+
+Check out `753e7ef` or a later commit of this branch that changes only
+records and documents, point `build/` at an empty folder and run `make
+signoff THREADS=7`. Two clean clones on one machine built the same databases
+at 7 threads, byte for byte, and GDS files that differ only in their header
+dates.
 
 ### Release 1.2
 
@@ -199,52 +267,53 @@ specification accepts, and each column costs about 1,500 cells.
 
 ### Closed and open
 
-Closed: release 1.2 (`make release` at `63ad2ea`, run gate-release), with
-every target of its section met, the power goal among them; the
-specification, interface and integration documents, the design review (five
-rounds, the fifth on the clock gating, with findings G1 to G15 fixed and C7
-fixed), the reference model and its vectors, the RTL with release 1.1 folded
-in and the clock gates of 1.2, the locked testbench with mutants and coverage
-in CI, constraints for both modes, the flow from RTL to GDS with its ECO
-stage, scan chains and their shift simulation, the four-state simulation,
-`make signoff` and `make release`, the hand-off views (`make views`),
-`make lane_spread`, `make lane_phase`, and for the power work `make duty`,
-`make stage_power`, `scripts/gate_table.py`, `scripts/power_breakdown.py` and
-`scripts/sram_slew.tcl`. Issue 15's misses of runs gate-full, gate-sign and
-gate-rec (rtl, clock pin slew, Q lane spread, SRAM input slew, core clock,
-pin slew of one clock net) all pass in gate-release. `tb/pending` has no row.
+Closed: the RTL of release 1.3 with its six mends, each with its test; the
+narrowed reset crossing entries, which the layout of run mend-b passes; the
+lane reset order check; the flow's exact repeat at a fixed thread count
+(design review G16); and run mend-b's layout, with every target of the 1.3
+section met and every project script passing. Release 1.2 stays signed off
+at `63ad2ea` (run gate-release). The specification, interface and
+integration documents describe release 1.3, and the integration notes take
+run mend-b's figures.
 
-Open after release 1.2 (none is a target that the release misses):
+Open after release 1.3:
 
-- The flow does not repeat exactly at a fixed thread count (design review
-  G16). The clock tree stage sorted its regions by the text of object
-  handles, so two clean clones of `18b578a` built different trees and their
-  routing differed; the worst load of one clock net read 0.760 ns in one
-  and 0.733 ns in the other. Branch `cts-order` sorts by name, and two runs
-  of the stage on one scan database then wrote the same database byte for
-  byte; it has not been routed or signed off, so it is not on this branch.
-- The tree stage can leave a region's gate copies far from their net's
-  driver (G15). The ECO now routes such a net at double width, which brought
-  it from 0.760 ns to 0.585 ns on the ECO's extraction; placing the copies
-  nearer the driver in the tree stage is not done.
-- The bench takes 48 to 50 s (runs gate-release and gate-final) against the
-  40 s asked of it. The cause is in
-  the locked bench's wait loops and in the gated SRAM models' extra events,
-  not in a wide always_comb of the RTL; `tb/README.rst` gives the
-  measurement.
+- Release 1.3 is not signed off. The test vectors' second RESET record
+  carries gain 0 (design review C10), so test=reset_core fails in the bench and
+  in gate simulation on both netlists, and sign-off's coverage and mutants
+  checks, which need every run to pass, cannot judge the RTL. `tb/pending`
+  lists the four. With the model's record in a copy of the vectors, every
+  run passes, and coverage and mutants meet their bars (1.3 table).
+- The handshake senders' held bundles can take part of a new value when a
+  reset is asserted near a clock edge while a request is in flight (design
+  review C9), so one status snapshot or configuration bundle can be mixed
+  around a core reset or an `hresetn` asserted off its clock. This was found
+  by reading the RTL and is not mended.
+- The order of a lane reset against its FIFO's write pointer drop rests on
+  path delays that the constraints do not time (C8). `make signoff` measures
+  it at ss and ff; the margins are in the 1.3 table.
+- Sign-off's crossing check stops at a register that a reset clears, so a path
+  from such a register into logic that the reset does not clear is not
+  followed (C7); the narrowed entries catch the fault of 1.2 because the lane
+  reset entries name no `core_clk` register but the synchronizer's first
+  stage.
+- The tree stage can leave a region's gate copies far from their net's driver
+  (G15); the ECO's widening step covers such a net and widened none in
+  mend-b.
+- The bench's runs took 29.5 s together in run mend-b's bench check and
+  36.3 s in run mend-npc, under the 40 s asked, against 48 to 50 s in the runs
+  of 1.2 on another machine. The figure follows the machine's load, so it is
+  watched, not closed.
 - The clock gate duty probe runs in Verilator, which has two states, so it
   cannot see an unknown enable; the four-state simulation checks the block's
-  outputs after reset, not each gate's enable. The probe's second line for the
-  tracker's statistics gate is no longer seen: `make duty` at `18b578a`
-  printed one line for each of the 67 gates, and the table script failed, as
-  it should, on a copy of that log with the line doubled.
-- Mutants that survive the locked bench in sign-off's draw: 8 (a packet
-  detection index bit stuck at 1) and 10 (a CCK magnitude bit stuck at 0) of
-  the whole draw, and 92, 96, 97 and 98 of the control draw (a detection
-  gate's enable, the PLCP start, the AGC's sum valid reset and the
-  demodulator's CCK apply flag), beside 11 and 28, which the RTL's assertions
-  catch and the draw does not count. The bars are met (26 of 30, 16 of 20);
-  the bench is locked for this job, so no test was added for them.
+  outputs after reset, not each gate's enable.
+- Mutants that survive in the copy with the model's record: 9, 12, 13 and 28
+  of the whole draw and 92, 97, 98 and 99 of the control draw
+  (`tb/README.rst`). The bars are met there; no test was added for them.
+- Global routing's estimate reads setup about 0.6 ns below the routed
+  extraction on the DSSS demodulator's step adder, whose multiplier register
+  stands 480 um away, so detailed routing now starts from -0.4 ns at global
+  route (`flow/backend.tcl`); the placement of that path is unchanged.
 
 Open from earlier releases, and not part of any target:
 
