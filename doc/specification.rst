@@ -2109,10 +2109,20 @@ G15). The placement estimates read such a net at under half its extracted
 slew, so the step judges the extraction. It then repairs slew and capacitance,
 setup, and hold with a 0.08 ns margin, on placement estimates, because a net
 that repair splits keeps its whole extracted network otherwise. It legalizes
-only the new and resized cells, routes every net globally again (incremental
-global routing stopped the timing repair on a database read back from disk),
-lets the detailed router reroute the nets whose pins changed, repeats the
-antenna repair, extracts again and counts again. Decap and fill go in after it.
+only the new and resized cells, and moves each conb_1 tie cell that abuts a
+neighbour to the nearest gap in its row with a site free on both sides,
+because a tie cell beside some cells (an o21ai_0 in run mend-npc) breaks
+npc.2. It then routes every net again, globally and in detail, with antenna
+repair on the global routes first. Incremental global routing stopped the
+timing repair on a database read back from disk, and a detailed route that
+kept the untouched wires stopped on a pin without an access point (DRT-1231).
+It repeats the antenna repair, extracts again and counts again. Decap and fill
+go in after it.
+
+Detailed routing starts once setup at global route reaches -0.4 ns after up
+to five repair rounds aimed at -0.1 ns. The global routes' estimate read the
+DSSS demodulator's step adder 0.61 ns below the routed extraction in run
+mend-b, because its multiplier register stands 480 um south of the adder.
 
 Lane slip ECO
 -------------

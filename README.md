@@ -302,8 +302,11 @@ Open after release 1.3:
   mend-b.
 - The bench's runs took 29.5 s together in run mend-b's bench check and
   36.3 s in run mend-npc, under the 40 s asked, against 48 to 50 s in the runs
-  of 1.2 on another machine. The figure follows the machine's load, so it is
+  of 1.2. The figure follows the machine's load, so it is
   watched, not closed.
+- `core_clk` skew at ss reads 0.597 ns in run mend-b against the 0.6 ns
+  limit (0.556 ns in mend-npc, 0.526 ns in 1.2's gate-release); it passes,
+  with 3 ps to spare.
 - The clock gate duty probe runs in Verilator, which has two states, so it
   cannot see an unknown enable; the four-state simulation checks the block's
   outputs after reset, not each gate's enable.
@@ -362,6 +365,7 @@ results to survive it.
 | `make stage_power` | Power of the placed database (or `STAGE_POWER_STAGE=cts`) on the workload run, from a gate-level simulation of its own netlist (about 8 minutes) |
 | `scripts/gate_table.py` | Each gate's flops, duty, enable budget and expected saving, from the synthesized netlist and the duty table |
 | `scripts/power_breakdown.py` | Sign-off's or the stage script's power by cell kind and by unit, with `--against` for a comparison |
+| `scripts/lane_reset_order.tcl` | At one corner on sign-off's extraction, each lane reset pin's margin to reach its `core_clk` synchronizer ahead of its FIFO's write pointer drop (run by `make signoff`) |
 | `scripts/sram_slew.tcl` | Slew at every SRAM input on sign-off's extraction at ss, against 0.4 ns (run by `make signoff`) |
 | `scripts/core_clock.tcl` | Core clock skew and insertion at one corner, by gate, with the latest and earliest sinks' paths stage by stage |
 | `scripts/cell_kinds.py`, `scripts/worst_paths.tcl` | Cells by kind, and the worst paths of one mode at one corner, for the run records |
