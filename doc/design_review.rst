@@ -898,9 +898,10 @@ registers, and C8 to C10 by reading the mended RTL.
        delays, which the constraints do not time.
      - medium
      - Measured on the layout at each corner by
-       ``scripts/lane_reset_order.tcl``; no fault in RTL simulation can show
-       it.
-     - ``make signoff``
+       ``scripts/lane_reset_order.tcl``: in run mend-b the margins are
+       2.900 and 2.808 ns at ss and 0.977 and 0.950 ns at ff (I and Q). No
+       fault in RTL simulation can show it.
+     - ``make signoff``, run mend-b
    * - C9
      - The handshake senders' held bundles have no reset, and their load
        enables come from flops that a reset clears. A reset asserted near a
