@@ -3,6 +3,7 @@
   "files": [
     "rtl/rxfe_sync.sv",
     "rtl/rxfe_reset_sync.sv",
+    "rtl/rxfe_reset_hold.sv",
     "rtl/rxfe_clock_gate.sv",
     "rtl/rxfe_sram_512x32.sv",
     "rtl/rxfe_sram_1024x8.sv",

@@ -5,15 +5,15 @@ set crossing_bound 12.5
 
 # Asynchronous reset pins
 # In functional mode each reset pin clears only reset synchronizers, which release on their own
-# clocks. A lane reset pin also enters the first stage of its two-flop synchronizer on core_clk,
-# which is bounded again below.
+# clocks. A lane reset pin also clears the flop on core_clk that holds it until a core_clk edge, and
+# that flop feeds the first stage of a two-flop synchronizer, which is bounded again below.
 set reset_pins [get_ports {core_rst_n adc_i_rst_n adc_q_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Two-flop synchronizers
-# Gray pointers, handshake requests and acknowledges, reset states and the lane reset pins enter
-# each first stage from another clock.
+# Gray pointers, handshake requests and acknowledges, reset states and the held lane resets enter
+# each first stage from another clock or from a reset.
 set first_stages [get_pins -hierarchical *sync_stage1_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages

@@ -135,9 +135,9 @@ set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {sc
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
 
 # Resets
-# In functional mode the reset pins are asynchronous. A lane reset pin also enters its synchronizer
-# on core_clk as data, so it counts from core_clk with no delay, only so that the crossing bound
-# times that path.
+# In functional mode the reset pins are asynchronous. A lane reset pin also clears a flop on
+# core_clk that holds it for the lane reset synchronizer, so it counts from core_clk with no delay,
+# only so that the crossing bound times that path.
 if {$shift} {
   set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]

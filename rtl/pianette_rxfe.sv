@@ -221,14 +221,31 @@ module pianette_rxfe #(
 
   // Take each lane reset into the core through a synchronizer
   // A lane reset does not reset the join or the other lane's read pointers, so
-  // it reaches them and its own read side only at a core_clk edge. The core
-  // reset clears the synchronizer at once.
+  // it reaches them and its own read side only at a core_clk edge. A flop that
+  // the pin clears holds the reset until the next core_clk edge after the pin
+  // rises, so that the synchronizer sees a reset of any width. The core reset
+  // clears the synchronizer at once.
+  logic lane_i_reset_held_n;
+  logic lane_q_reset_held_n;
+
+  rxfe_reset_hold u_lane_i_reset_hold (
+    .clk      (core_clk),
+    .rst_in_n (adc_i_rst_n),
+    .held_n   (lane_i_reset_held_n)
+  );
+
+  rxfe_reset_hold u_lane_q_reset_hold (
+    .clk      (core_clk),
+    .rst_in_n (adc_q_rst_n),
+    .held_n   (lane_q_reset_held_n)
+  );
+
   rxfe_sync #(
     .WIDTH (1)
   ) u_lane_i_reset_state_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (adc_i_rst_n),
+    .d     (lane_i_reset_held_n),
     .q     (lane_i_running)
   );
 
@@ -237,7 +254,7 @@ module pianette_rxfe #(
   ) u_lane_q_reset_state_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (adc_q_rst_n),
+    .d     (lane_q_reset_held_n),
     .q     (lane_q_running)
   );
 

@@ -19,10 +19,10 @@ module rxfe_async_fifo #(
   output logic [DEPTH_LOG2:0]   rd_level
 );
 
-  localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PTR_W = DEPTH_LOG2 + 1;
+  localparam int SLOTS = 1 << PTR_W;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] storage [SLOTS];
   logic [PTR_W-1:0] rd_gray_q;
 
   // Write pointer
@@ -48,9 +48,25 @@ module rxfe_async_fifo #(
   end
 
   // Store on the write clock
+  // The storage has no reset, and the read side reads it. It has a slot for
+  // every pointer value, twice the capacity, so the slot at the write pointer
+  // is never an unread one, even when the FIFO is full. It is written on every
+  // wr_en, full or not, whose terms a reset can only lower, at a slot index
+  // that the reset clears only at a clock edge. A reset asserted between edges
+  // therefore never changes an unread word.
+  logic [PTR_W-1:0] wr_slot_q;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      storage[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+    if (!wr_rst_n) begin
+      wr_slot_q <= '0;
+    end else if (wr_accept) begin
+      wr_slot_q <= wr_bin_next;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en) begin
+      storage[wr_slot_q] <= wr_data;
     end
   end
 
@@ -113,6 +129,6 @@ module rxfe_async_fifo #(
   // Read the head word
   // The entry is stable here because the synchronized write pointer already
   // covers it, so the read side may take it straight from the write-side flops.
-  assign rd_data = storage[rd_bin_q[DEPTH_LOG2-1:0]];
+  assign rd_data = storage[rd_bin_q];
 
 endmodule

@@ -16,7 +16,9 @@ module rxfe_handshake_tx #(
 
   logic             ack_seen;
   logic             pending_q;
+  logic             idle_q;
   logic             start;
+  logic             req_next;
   logic             req_q;
   logic [WIDTH-1:0] held_q;
 
@@ -30,8 +32,12 @@ module rxfe_handshake_tx #(
     .q     (ack_seen)
   );
 
-  // start only from idle
-  assign start = enable & pending_q & ~req_q & ~ack_seen;
+  // Start only from idle
+  // Every term of the start is a flop that the reset clears, or an enable that a synchronizer
+  // clears, so a reset asserted between clock edges can only lower it. idle_q is the handshake's
+  // idle state one cycle late: no request after this edge, and no acknowledge seen in this cycle.
+  assign start = enable & pending_q & idle_q;
+  assign req_next = start | (req_q & ~ack_seen);
 
   // track a pending update
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,10 +52,10 @@ module rxfe_handshake_tx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_q <= 1'b0;
-    end else if (start) begin
-      req_q <= 1'b1;
-    end else if (ack_seen) begin
-      req_q <= 1'b0;
+      idle_q <= 1'b0;
+    end else begin
+      req_q <= req_next;
+      idle_q <= ~req_next & ~ack_seen;
     end
   end
 
@@ -71,8 +77,11 @@ module rxfe_handshake_tx #(
     held_q <= data;
   end
 
-  // Check that the bundle holds between starts, and so while it is requested
+  // Check that the bundle holds between starts, and so while it is requested, and that the late
+  // idle state never shows idle while a request or its acknowledge is up
 `ifndef SYNTHESIS
+  idle_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    idle_q -> (!req_q && !ack_seen));
   held_clock_off_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(start) -> $stable(held_q));
 `endif

@@ -79,7 +79,7 @@ module rxfe_lane_capture (
   ) u_fifo (
     .wr_clk   (adc_clk),
     .wr_rst_n (adc_rst_n),
-    .wr_en    (wr_en),
+    .wr_en    (attempt),
     .wr_data  (wr_word),
     .wr_full  (wr_full),
     .rd_clk   (core_clk),

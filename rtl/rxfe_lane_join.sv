@@ -53,6 +53,31 @@ module rxfe_lane_join (
   assign i_stalled = q_empty && !i_empty && (i_level >= STALE_LEVEL);
   assign q_stalled = i_empty && !q_empty && (q_level >= STALE_LEVEL);
 
+  // Remember each lane reset for RESET_TAIL cycles after it is no longer seen
+  // A start word that the other lane wrote up to one sample after the reset's
+  // pin fell can reach its head that much after a short reset ends. The tail
+  // ends before the converter may start the lanes again (four lane cycles of
+  // valid low after the pin rises, and two more edges to reach the head).
+  localparam int RESET_TAIL = 4;
+
+  logic [RESET_TAIL-1:0] i_reset_tail_q;
+  logic [RESET_TAIL-1:0] q_reset_tail_q;
+  logic                  i_reset_recent;
+  logic                  q_reset_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      i_reset_tail_q <= '0;
+      q_reset_tail_q <= '0;
+    end else begin
+      i_reset_tail_q <= {i_reset_tail_q[RESET_TAIL-2:0], i_in_reset};
+      q_reset_tail_q <= {q_reset_tail_q[RESET_TAIL-2:0], q_in_reset};
+    end
+  end
+
+  assign i_reset_recent = i_in_reset || (|i_reset_tail_q);
+  assign q_reset_recent = q_in_reset || (|q_reset_tail_q);
+
   // Pair equal heads, drop words until both lanes start
 
   logic paired_q;
@@ -73,9 +98,13 @@ module rxfe_lane_join (
     fault = 1'b0;
     fault_kind = FAULT_MISMATCH;
     if (any_reset) begin
-      // Report a lane reset only when it ends a session
+      // Report a lane reset only when it ends a session. A start word at the
+      // other lane's head was written before the reset or with it, so it is
+      // dropped, uncounted as a stale one is.
       fault = paired_q;
       fault_kind = FAULT_LANE_RESET;
+      i_stale_drop = !i_empty && i_start && q_in_reset;
+      q_stale_drop = !q_empty && q_start && i_in_reset;
     end else if (paired_q) begin
       if (both_ready && heads_match) begin
         pair_pop = 1'b1;
@@ -88,8 +117,14 @@ module rxfe_lane_join (
       end
     end else begin
       // A start word is stale once its own FIFO fills while the other lane
-      // stays empty. It is dropped but not counted as a discard.
-      if (both_ready && i_start && q_start) begin
+      // stays empty, or while the other lane's reset is recent. It is dropped
+      // but not counted as a discard, and no pair starts in a reset's tail.
+      if (i_reset_recent || q_reset_recent) begin
+        i_discard = !i_empty && !i_start;
+        q_discard = !q_empty && !q_start;
+        i_stale_drop = !i_empty && i_start && q_reset_recent;
+        q_stale_drop = !q_empty && q_start && i_reset_recent;
+      end else if (both_ready && i_start && q_start) begin
         pair_pop = 1'b1;
       end else begin
         i_discard = !i_empty && !i_start;

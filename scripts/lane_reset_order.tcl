@@ -4,10 +4,11 @@
 # A lane reset drops the write pointer of its FIFO to 0 at once, and the read side must not see the
 # drop before its lane reset synchronizer sees the reset. That holds when, after any core_clk edge,
 # the pointer's earliest change reaches its synchronizer later than the reset pin's latest change
-# reaches its own, with each flop's setup and hold and their clock arrivals counted. With both paths
-# launched from the pin at 0 and captured by a core_clk of period T, the margin is the pointer's hold
-# slack plus the reset's setup slack less T. ORDER_SLOW_DRIVER=N multiplies the late delay of the cell
-# that drives the reset synchronizer's input by N, to show the check failing.
+# reaches its own, through the flop that holds the reset, with each flop's setup and hold and their
+# clock arrivals counted. With both paths launched from the pin at 0 and captured by a core_clk of
+# period T, the margin is the pointer's hold slack plus the reset's setup slack less T.
+# ORDER_SLOW_DRIVER=N multiplies the late delay of the cell that drives the reset synchronizer's
+# input by N, to show the check failing.
 source flow/settings.tcl
 
 set database $::env(ORDER_DATABASE)
@@ -47,7 +48,7 @@ if {$spef ne ""} {
 puts "lane reset order in $database at the $corner corner ($corner_lib($corner)), parasitics $parasitics"
 
 # Time both paths from the pins on core_clk alone
-# The clear arcs of the reset synchronizer and the pointer flops carry the pointer's drop.
+# The clear arcs of the held reset and the pointer flops carry the reset and the pointer's drop.
 set sta_preset_clear_arcs_enabled 1
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_propagated_clock [all_clocks]

@@ -76,15 +76,15 @@ reason = "core_rst_n clears at once the core reset synchronizer, the write-side 
 scheme = "reset"
 modes = ["func"]
 from = ["adc_i_rst_n"]
-to = ["u_lane_i_wr_reset_sync.sync_stage1_q", "u_lane_i_wr_reset_sync.sync_stage2_q", "u_lane_i_reset_state_sync.sync_stage1_q"]
-reason = "adc_i_rst_n clears at once the reset synchronizer of the I capture and FIFO write side, which releases on adc_i_clk. The core sees it only through the two-flop synchronizer u_lane_i_reset_state_sync, whose output clears the I FIFO read side and stops the join at a core_clk edge."
+to = ["u_lane_i_wr_reset_sync.sync_stage1_q", "u_lane_i_wr_reset_sync.sync_stage2_q", "u_lane_i_reset_hold.held_n"]
+reason = "adc_i_rst_n clears at once the reset synchronizer of the I capture and FIFO write side, which releases on adc_i_clk. On core_clk it clears only u_lane_i_reset_hold, which holds it until the next core_clk edge after the pin rises and feeds the two-flop synchronizer u_lane_i_reset_state_sync, whose output clears the I FIFO read side and stops the join at a core_clk edge."
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["adc_q_rst_n"]
-to = ["u_lane_q_wr_reset_sync.sync_stage1_q", "u_lane_q_wr_reset_sync.sync_stage2_q", "u_lane_q_reset_state_sync.sync_stage1_q"]
-reason = "adc_q_rst_n clears at once the reset synchronizer of the Q capture and FIFO write side, which releases on adc_q_clk. The core sees it only through the two-flop synchronizer u_lane_q_reset_state_sync, whose output clears the Q FIFO read side and stops the join at a core_clk edge."
+to = ["u_lane_q_wr_reset_sync.sync_stage1_q", "u_lane_q_wr_reset_sync.sync_stage2_q", "u_lane_q_reset_hold.held_n"]
+reason = "adc_q_rst_n clears at once the reset synchronizer of the Q capture and FIFO write side, which releases on adc_q_clk. On core_clk it clears only u_lane_q_reset_hold, which holds it until the next core_clk edge after the pin rises and feeds the two-flop synchronizer u_lane_q_reset_state_sync, whose output clears the Q FIFO read side and stops the join at a core_clk edge."
 
 [[crossing]]
 scheme = "reset"
