@@ -1667,6 +1667,193 @@ module rxfe_tb;
     end
   endtask
 
+  // Lane reset pin low from fall_ps to rise_ps, with valid stopped on both lanes from the next sample.
+  // Both lanes start the pattern again gap samples after the first edge that each takes after the rise.
+  task automatic lane_pulse_restart(int lane, longint fall_ps, longint rise_ps, int gap);
+    longint first_edge;
+    longint end_edge;
+    longint ended_ps;
+
+    wait_until_ps(fall_ps);
+    if (lane == LANE_I) adc_i_rst_n = 1'b0;
+    else adc_q_rst_n = 1'b0;
+    u_radio.disturbed = 1;
+    u_radio.stop_stream();
+
+    // start edge, and the time by which both lanes have driven the stream's end
+    first_edge = (u_radio.edge_count[LANE_I] < u_radio.edge_count[LANE_Q]) ? u_radio.edge_count[LANE_I]
+                 : u_radio.edge_count[LANE_Q];
+    while (u_radio.edge_pin_ps(LANE_I, first_edge) <= rise_ps || u_radio.edge_pin_ps(LANE_Q, first_edge) <= rise_ps) begin
+      first_edge++;
+    end
+    first_edge += gap;
+    end_edge = u_radio.start_edge + u_radio.stream_length;
+    ended_ps = u_radio.edge_pin_ps(LANE_I, end_edge);
+    if (u_radio.edge_pin_ps(LANE_Q, end_edge) > ended_ps) ended_ps = u_radio.edge_pin_ps(LANE_Q, end_edge);
+    ended_ps += 1000;
+
+    if (ended_ps < rise_ps) begin
+      wait_until_ps(ended_ps);
+      start_pattern_on(first_edge);
+    end
+    wait_until_ps(rise_ps);
+    if (lane == LANE_I) adc_i_rst_n = 1'b1;
+    else adc_q_rst_n = 1'b1;
+    if (ended_ps >= rise_ps) begin
+      wait_until_ps(ended_ps);
+      start_pattern_on(first_edge);
+    end
+  endtask
+
+  // pairing pattern from a given lane edge, once both lanes have driven the edge before the next
+  task automatic start_pattern_on(longint first_edge);
+    longint newest;
+    newest = (u_radio.edge_count[LANE_I] > u_radio.edge_count[LANE_Q]) ? u_radio.edge_count[LANE_I]
+             : u_radio.edge_count[LANE_Q];
+    if (first_edge < newest + 2) fail($sformatf("pairing: common start at edge %0d is too close to edge %0d", first_edge,
+                                                newest));
+    start_pattern(PAIRING_LEVEL, int'(first_edge - newest - 2));
+  endtask
+
+  // End the session, hold valid low on both lanes for 8 samples, then start a session of length samples.
+  // With place_ps at 0 or more, the session ends on the edge, of the next eleven, that puts the Q edge of
+  // the start closest to place_ps after a core edge. Returns the start's edge.
+  task automatic pause_then_start(longint length, longint place_ps, output longint start);
+    longint end_edge;
+    longint best_error;
+    longint error;
+    longint ended_ps;
+    longint newest;
+
+    end_edge = ((u_radio.edge_count[LANE_I] > u_radio.edge_count[LANE_Q]) ? u_radio.edge_count[LANE_I]
+                : u_radio.edge_count[LANE_Q]) + 2;
+    if (place_ps >= 0) begin
+      best_error = core_period_ps;
+      for (longint candidate = end_edge; candidate < end_edge + 11; candidate++) begin
+        error = (u_radio.edge_pin_ps(LANE_Q, candidate + 8) - core_first_ps) % core_period_ps - place_ps;
+        if (error < 0) error = -error;
+        if (error < best_error) begin
+          best_error = error;
+          start = candidate;
+        end
+      end
+      end_edge = start;
+    end
+    u_radio.end_stream_at(end_edge - u_radio.start_edge);
+
+    // new session after 8 edges with valid low
+    ended_ps = u_radio.edge_pin_ps(LANE_I, end_edge);
+    if (u_radio.edge_pin_ps(LANE_Q, end_edge) > ended_ps) ended_ps = u_radio.edge_pin_ps(LANE_Q, end_edge);
+    wait_until_ps(ended_ps + 1000);
+    newest = (u_radio.edge_count[LANE_I] > u_radio.edge_count[LANE_Q]) ? u_radio.edge_count[LANE_I]
+             : u_radio.edge_count[LANE_Q];
+    u_radio.clear_stream();
+    u_radio.add_segment(u_radio.SOURCE_PATTERN, 0, length, PAIRING_LEVEL);
+    u_radio.start_stream(int'(end_edge + 8 - newest - 2));
+    start = u_radio.start_edge;
+  endtask
+
+  // One lane fault for the reset, and the lanes paired as the bench model at the common start after it
+  task automatic lane_pulse_outcome(string label, string event_name, longint event_ps, logic [31:0] faults_before);
+    logic [31:0] faults;
+    bit paired;
+    expect_lane_fault(label, event_name, event_ps, faults_before, 1'b0);
+    check_steady({label, ": common start"}, PAIRING_LEVEL, -1, PAIRING_WINDOW, 1'b1, paired);
+    if (!paired) fail($sformatf("%s: lanes not paired after the common start", label));
+    reg_read(REG_FAULTS, faults);
+    if (faults[15:0] - faults_before[15:0] != 16'd1) begin
+      fail($sformatf("%s: %0d lane faults from the reset and the common start, expected 1", label,
+                     faults[15:0] - faults_before[15:0]));
+    end
+  endtask
+
+  // stopped lanes, the fault count, then the pattern from a common start
+  task automatic lane_pulse_setup(output logic [31:0] faults);
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    wait_ns(300);
+    reg_read(REG_FAULTS, faults);
+    start_pattern(PAIRING_LEVEL, 16);
+  endtask
+
+  // Q reset pin low for 5.1 ns from 5.1 ns after the core edge that follows the Q edge of a session sample.
+  // No core edge sees the pin low.
+  task automatic short_reset_trial(longint sample, int gap);
+    string label;
+    logic [31:0] faults;
+    longint edge_ps;
+    longint fall_ps;
+
+    lane_pulse_setup(faults);
+    edge_ps = sample_edge_ps(LANE_Q, sample);
+    fall_ps = edge_ps + core_lead_ps(edge_ps) + 5100;
+    label = $sformatf("pairing: Q reset of 5.1 ns at sample %0d", sample);
+    lane_pulse_restart(LANE_Q, fall_ps, fall_ps + 5100, gap);
+    progress($sformatf("%s, %0d ps after its Q edge, common start %0d samples after the rise", label, fall_ps - edge_ps,
+                       gap));
+    lane_pulse_outcome(label, "the pulse", fall_ps, faults);
+  endtask
+
+  // I reset pin low 3 ns after the Q edge of the common start's sample, or of the sample after it, which is
+  // then also valid. Q leads I by 7.5 ns, so the Q lane writes the start word and the I lane does not.
+  task automatic start_word_trial(int after, int hold_cycles, int gap);
+    string label;
+    logic [31:0] faults;
+    longint start;
+    longint fall_ps;
+
+    label = $sformatf("pairing: I reset of %0d lane cycles %s", hold_cycles,
+                      pick(after == 0, "at a common start", "a sample after a common start"));
+    lane_pulse_setup(faults);
+    wait_until_ps(sample_edge_ps(LANE_I, 24));
+    pause_then_start(after + 1, -1, start);
+    fall_ps = u_radio.edge_pin_ps(LANE_Q, start + after) + 3000;
+    lane_pulse_restart(LANE_I, fall_ps, fall_ps + hold_cycles * u_radio.lane_period_ps, gap);
+    progress($sformatf("%s, common start %0d samples after the rise", label, gap));
+    lane_pulse_outcome(label, "the lane reset", fall_ps, faults);
+  endtask
+
+  // I reset pin low for 5.1 ns from 5.1 ns after a core edge, with the Q edge of a common start place_ps
+  // after that core edge
+  task automatic short_start_trial(longint place_ps, int gap);
+    string label;
+    logic [31:0] faults;
+    longint start;
+    longint edge_ps;
+    longint fall_ps;
+
+    lane_pulse_setup(faults);
+    wait_until_ps(sample_edge_ps(LANE_I, 24));
+    pause_then_start(1, place_ps, start);
+    edge_ps = u_radio.edge_pin_ps(LANE_Q, start);
+    fall_ps = edge_ps - (edge_ps - core_first_ps) % core_period_ps + 5100;
+    label = $sformatf("pairing: I reset of 5.1 ns %0d ps after the Q edge of a common start", fall_ps - edge_ps);
+    lane_pulse_restart(LANE_I, fall_ps, fall_ps + 5100, gap);
+    progress($sformatf("%s, common start %0d samples after the rise", label, gap));
+    lane_pulse_outcome(label, "the pulse", fall_ps, faults);
+  endtask
+
+  // Lane resets that no core edge sees low, and resets at a common start, which leave the other lane's start
+  // word. Each must count one lane fault, and the lanes must pair at the next common start.
+  task automatic short_lane_resets();
+    // Q pulses early in a session and in mid-session
+    for (longint sample = 4; sample <= 14; sample++) short_reset_trial(sample, 6 + int'(sample % 4));
+    for (longint sample = 40; sample < 48; sample++) short_reset_trial(sample, 6 + int'(sample % 4));
+
+    // I resets with the Q edges 7.5 ns ahead of I
+    u_radio.stop_stream();
+    u_radio.wait_stream_done();
+    u_radio.set_phase(LANE_I, LANE_SKEW_PS);
+    u_radio.set_phase(LANE_Q, 0);
+    wait_ns(200);
+    start_word_trial(0, 2, 6);
+    start_word_trial(0, 8, 9);
+    start_word_trial(1, 3, 7);
+    start_word_trial(1, 5, 8);
+    short_start_trial(2000, 6);
+    short_start_trial(4000, 9);
+  endtask
+
   task automatic test_pairing();
     case_t info;
     bit paired;
@@ -1718,6 +1905,7 @@ module rxfe_tb;
     discard_check("pairing: Q clock stopped");
     restart_pattern_and_check("pairing: Q clock stopped", PAIRING_LEVEL, -1, PAIRING_WINDOW);
     extra_edge_check();
+    short_lane_resets();
   endtask
 
   // end the stream and wait for the lanes' last words, in steps of a lane period rather than the coarse poll
