@@ -37,6 +37,29 @@ module xcheck_tb;
   integer      checks = 0;
   integer      unknown = 0;
   integer      sample = 0;
+  integer      passed = 0;
+  integer      failed = 0;
+
+  // reset skew checks
+  localparam real CORE_PERIOD = 12.5;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real SKEW_LEAD = 0.05;
+  localparam real SKEW_LATE = 0.1;
+  localparam int  SAMPLES_LSB = 96;
+  localparam logic [11:0] ADDR_DETECT = 12'h004;
+  localparam logic [11:0] ADDR_SAMPLES = 12'h058;
+  localparam logic [31:0] DETECT_FIRST = 32'h0002_5A07;
+  localparam logic [31:0] DETECT_SECOND = 32'h0000_6408;
+
+  logic [215:0] status_before;
+  logic [31:0]  samples_skewed;
+  logic [31:0]  samples_read;
+  logic [50:0]  config_before;
+  logic         status_watch = 1'b0;
+  logic         config_watch = 1'b0;
+  integer       status_takes = 0;
+  integer       config_takes = 0;
+  real          request_time;
 
   pianette_rxfe dut (
     .core_clk    (core_clk),
@@ -124,6 +147,185 @@ module xcheck_tb;
     end
   end
 
+  // Fail a run that hangs
+  // Each skew check waits for a request, so a handshake that never starts would keep the run going
+  // without a result.
+  initial begin
+    #100000;
+    $display("xcheck: no result after %0.0f ns", $realtime);
+    $display("XCHECK FAIL");
+    $finish;
+  end
+
+  // count the takes that follow a skewed reset
+  always @(posedge hclk) begin
+    if (status_watch && dut.u_regs.status_take === 1'b1) status_takes = status_takes + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (config_watch && dut.u_regs.config_take === 1'b1) config_takes = config_takes + 1;
+  end
+
+  // Assert the core reset just before a core_clk edge while a status request is up
+  // The sender's pending_q and SAMPLES[31:4] are forced to take the reset 0.1 ns after the other
+  // flops, as a reset tree can deliver it. The request must have reached the first hclk
+  // synchronizer flop already, so that the hclk side still takes the held bundle in the reset.
+  task automatic check_status_reset_skew;
+    logic ok;
+
+    // leave a count whose low bits the reset clears first
+    streaming = 1'b1;
+    #200;
+    streaming = 1'b0;
+    #1000;
+
+    // find a request followed by an hclk edge within one core_clk cycle
+    forever begin
+      @(posedge dut.u_regs.status_req);
+      request_time = $realtime;
+      @(posedge hclk);
+      if ($realtime < request_time + CORE_PERIOD - 1.0) break;
+    end
+    #(request_time + CORE_PERIOD - SKEW_LEAD - $realtime);
+    status_before = dut.u_regs.status_held;
+    samples_skewed = {dut.sample_count[31:4], 4'h0};
+    ok = dut.u_regs.status_req === 1'b1 && dut.u_regs.u_status_rx.ack_q === 1'b0 &&
+         dut.u_regs.u_status_tx.pending_q === 1'b1 && dut.sample_count[3:0] !== 4'h0;
+    $display("xcheck: core reset %0.2f ns before a core_clk edge at %0.2f ns, pending_q and SAMPLES[31:4] %0.1f ns late, held SAMPLES %0d",
+             SKEW_LEAD, $realtime + SKEW_LEAD, SKEW_LATE, status_before[SAMPLES_LSB +: 32]);
+    if (!ok) begin
+      $display("xcheck: status reset skew not set up: request %b, acknowledge %b, pending %b, SAMPLES %0d",
+               dut.u_regs.status_req, dut.u_regs.u_status_rx.ack_q, dut.u_regs.u_status_tx.pending_q, dut.sample_count);
+    end
+
+    // skew the reset
+    force dut.u_regs.u_status_tx.pending_q = 1'b1;
+    force dut.u_counters.sample_count = samples_skewed;
+    core_rst_n = 1'b0;
+    status_watch = 1'b1;
+    #(SKEW_LATE);
+    force dut.u_regs.u_status_tx.pending_q = 1'b0;
+    force dut.u_counters.sample_count = 32'd0;
+    release dut.u_regs.u_status_tx.pending_q;
+    release dut.u_counters.sample_count;
+
+    // read SAMPLES once the hclk side sees the core in reset
+    repeat (5) @(posedge hclk);
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    haddr = ADDR_SAMPLES;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'bx;
+    hsize = 3'bx;
+    haddr = 12'bx;
+    @(posedge hclk);
+    samples_read = hrdata;
+    status_watch = 1'b0;
+
+    // compare with the last snapshot sent
+    if (!ok || status_takes == 0) begin
+      $display("xcheck: status reset skew could not run, %0d takes in the core reset", status_takes);
+      failed = failed + 1;
+    end else if (dut.u_regs.status_held !== status_before || dut.u_regs.snapshot_q !== status_before ||
+                 samples_read !== status_before[SAMPLES_LSB +: 32]) begin
+      $display("xcheck: status reset skew: held SAMPLES %0d, snapshot SAMPLES %0d, read SAMPLES %0d over AHB in the core reset, last snapshot sent %0d",
+               dut.u_regs.status_held[SAMPLES_LSB +: 32], dut.u_regs.snapshot_q[SAMPLES_LSB +: 32], samples_read,
+               status_before[SAMPLES_LSB +: 32]);
+      failed = failed + 1;
+    end else begin
+      $display("xcheck: status reset skew: held bundle kept, read SAMPLES %0d over AHB in the core reset", samples_read);
+      passed = passed + 1;
+    end
+
+    // release the core reset
+    #50;
+    core_rst_n = 1'b1;
+    #500;
+  endtask
+
+  // Assert hresetn just before an hclk edge while a configuration request is up
+  // A second write keeps pending_q high behind the request. The sender's pending_q and its enable
+  // (the hclk copy of the core reset state) are forced to take hresetn 0.1 ns late.
+  task automatic check_config_reset_skew;
+    logic ok;
+
+    // write DETECT twice back to back
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    haddr = ADDR_DETECT;
+    @(negedge hclk);
+    hwdata = DETECT_FIRST;
+    fork
+      begin
+        @(posedge dut.u_regs.config_req);
+        request_time = $realtime;
+      end
+    join_none
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'bx;
+    hsize = 3'bx;
+    haddr = 12'bx;
+    hwdata = DETECT_SECOND;
+    @(negedge hclk);
+    hwdata = 32'bx;
+    wait fork;
+
+    // assert hresetn before the next hclk edge
+    #(request_time + HCLK_PERIOD - SKEW_LEAD - $realtime);
+    config_before = dut.u_regs.config_held;
+    ok = dut.u_regs.config_req === 1'b1 && dut.u_regs.u_config_rx.ack_q === 1'b0 &&
+         dut.u_regs.u_config_tx.pending_q === 1'b1 && dut.u_regs.core_out_of_reset === 1'b1;
+    $display("xcheck: hresetn %0.2f ns before an hclk edge at %0.2f ns, pending_q and its enable %0.1f ns late",
+             SKEW_LEAD, $realtime + SKEW_LEAD, SKEW_LATE);
+    if (!ok) begin
+      $display("xcheck: configuration reset skew not set up: request %b, acknowledge %b, pending %b, enable %b",
+               dut.u_regs.config_req, dut.u_regs.u_config_rx.ack_q, dut.u_regs.u_config_tx.pending_q,
+               dut.u_regs.core_out_of_reset);
+    end
+
+    // skew the reset
+    force dut.u_regs.u_config_tx.pending_q = 1'b1;
+    force dut.u_regs.u_core_state_sync.sync_stage2_q = 1'b1;
+    hresetn = 1'b0;
+    config_watch = 1'b1;
+    #(SKEW_LATE);
+    force dut.u_regs.u_config_tx.pending_q = 1'b0;
+    force dut.u_regs.u_core_state_sync.sync_stage2_q = 1'b0;
+    release dut.u_regs.u_config_tx.pending_q;
+    release dut.u_regs.u_core_state_sync.sync_stage2_q;
+
+    // hold hresetn while the core may take the bundle
+    repeat (8) @(posedge core_clk);
+    config_watch = 1'b0;
+    if (!ok || config_takes == 0) begin
+      $display("xcheck: configuration reset skew could not run, %0d takes in hresetn", config_takes);
+      failed = failed + 1;
+    end else if (dut.u_regs.config_held !== config_before) begin
+      $display("xcheck: configuration reset skew: held bundle changed from %h to %h in hresetn", config_before,
+               dut.u_regs.config_held);
+      failed = failed + 1;
+    end else begin
+      $display("xcheck: configuration reset skew: held bundle kept in hresetn");
+      passed = passed + 1;
+    end
+
+    // release hresetn
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    #500;
+  endtask
+
   initial begin
     $display("xcheck: resets low, data inputs unknown");
     #200;
@@ -147,10 +349,20 @@ module xcheck_tb;
     #2000;
     $display("xcheck: %0d lane samples, %0d output checks, %0d unknown", sample, checks, unknown);
     if (unknown == 0 && checks > 0) begin
-      $display("1 passed, 0 failed");
+      passed = passed + 1;
+    end else begin
+      failed = failed + 1;
+    end
+    checking = 1'b0;
+
+    // reset skews against the held bundles
+    check_status_reset_skew();
+    check_config_reset_skew();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (passed == 3 && failed == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("0 passed, 1 failed");
       $display("XCHECK FAIL");
     end
     $finish;
