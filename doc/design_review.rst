@@ -910,16 +910,82 @@ registers, and C8 to C10 by reading the mended RTL.
        part of a bundle that the receiver is still taking, so one snapshot
        or bundle can be mixed.
      - low
-     - Open. Ordering the reset against the receiver's take needs another
-       synchronizer stage in each handshake. A ``hresetn`` asserted on
-       ``hclk``, as the fabric's is timed, cannot cause it.
-     - reading of the RTL
+     - Fixed in release 1.4 (D3 below).
+     - reading of the RTL; the four-state simulation (``make xcheck``)
    * - C10
      - The test vectors' second RESET record (case reset, after the core
        reset in mid-traffic) carries gain 0, while the first record of every
        case carries 127.
      - medium
-     - Open: the vectors are locked. test=reset_core fails on those two
-       bytes, and coverage, mutants and gate simulation, which repeat every
-       run, are listed as open with it.
+     - Fixed in the locked vectors for release 1.4, whose manifest matches
+       the files that ``model/gen_cases.py`` writes.
      - test=reset_core
+
+
+Seventh review: lane resets and reset assertion
+===============================================
+
+This review covers release 1.4. Cases D1 to D3 were found by tests and a
+four-state simulation against the RTL of 1.3, and D4 by reading the lane FIFO
+against the rule that no reset's assertion may reach, through an enable or
+other logic, flops that it does not clear and that another domain reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A lane reset that fell and rose between two ``core_clk`` edges reached
+       the FIFO's write pointer but never the lane reset synchronizer, so the
+       read side counted unwritten words, the join reported a mismatch and a
+       second lane fault, and the lanes stayed unpaired after the common
+       start.
+     - high
+     - Fixed: the pin clears a ``core_clk`` flop that sets again at the first
+       edge after the pin rises, ahead of the synchronizer, so a reset of any
+       width is seen. The join sees the lane out of reset one edge later
+       than in 1.3.
+     - test=pairing, 5.1 ns lane resets at 19 positions (6 failed on 1.3)
+   * - D2
+     - A lane reset after the other lane had written the start word of a
+       common start left that word in its FIFO, and it paired with the new
+       start word of the next common start. The next pop mismatched, and
+       the lanes stayed unpaired.
+     - high
+     - Fixed: while a lane is seen in reset, and for four cycles after, the
+       join discards a start word at the other lane's head without counting
+       it, and starts no session.
+     - test=pairing, lane resets at a common start and a short reset just
+       after it (all six failed on 1.3)
+   * - D3
+     - A core reset asserted just before a clock edge, with ``req_q``
+       clearing before ``pending_q``, raised the status sender's start for
+       the skew and clocked its held bundle from flops being reset, so the
+       registers read a snapshot that the core never sent. ``hresetn`` did
+       the same to the configuration bundle. This is C9.
+     - medium
+     - Fixed: the start is the AND of the pending flag, the enable and an
+       idle flag registered a cycle after the handshake returns to idle,
+       each cleared by the sender's reset, so a reset can only lower it.
+     - four-state simulation with the reset skew forced (``make xcheck``):
+       SAMPLES read 1760 for 1769 and the held configuration changed on
+       1.3, and both hold now
+   * - D4
+     - The lane FIFO's storage has no reset, and the core reads it. A lane
+       reset asserted just before a lane edge could write a word through
+       the enable, where ``full`` could fall before ``valid_q``, or at a
+       slot index that the reset had partly cleared, and so change a word
+       that the core could still pop before it saw the reset.
+     - low
+     - Fixed: the storage has a slot for each pointer value, so the slot at
+       the write pointer is never unread, and it is written at every sample
+       of a running lane through a slot index that the reset clears at a
+       lane edge. The write enable's flops can only lower it on a reset.
+     - reading of the RTL; no test can force the race in two-state
+       simulation
+

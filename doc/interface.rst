@@ -764,13 +764,19 @@ Resets during traffic
        and ``gain_strobe`` is pulsed as under Gain bus. Samples are accepted
        from the next common start of both lanes.
    * - ``adc_*_rst_n`` falls while paired
-     - One lane fault is counted. An open frame closes with LANE_FAULT, the
-       packet sequencer returns to search, and the gain is released. The core
-       takes the fall through a two-flop synchronizer on ``core_clk``, so the
-       fault is registered at the third ``core_clk`` edge after the pin falls
-       when the pin meets the synchronizer's setup time, and at the fourth
-       otherwise. Pairs already in both FIFOs can still leave the join up to
-       the second edge.
+     - One lane fault is counted, for a pulse of any width. An open frame
+       closes with LANE_FAULT, the packet sequencer returns to search, and the
+       gain is released. The core takes the fall through a flop that holds it
+       until a ``core_clk`` edge and a two-flop synchronizer, so the fault is
+       registered at the third ``core_clk`` edge after the pin falls when the
+       fall meets the synchronizer's setup time, and at the fourth otherwise.
+       Pairs already in both FIFOs can still leave the join up to the second
+       edge. The lanes pair again at their next common start.
+   * - ``adc_*_rst_n`` falls after the other lane has taken the start sample
+       of a common start, or with it
+     - The other lane's start word is discarded without being counted, so it
+       never pairs with a start word written after the reset. The lanes pair
+       at their next common start.
    * - ``adc_*_rst_n`` falls while unpaired
      - No fault is counted.
    * - A lane sample while that lane is in reset, or in the two lane clock

@@ -114,8 +114,9 @@ Each domain has its own active-low reset pin, asserted asynchronously.
    * - ``adc_i_rst_n``
      - the I capture and FIFO write side at once, and the I FIFO read side at
        a ``core_clk`` edge
-     - through ``rxfe_reset_sync`` on ``adc_i_clk``, and through a two-flop
-       synchronizer on ``core_clk``
+     - through ``rxfe_reset_sync`` on ``adc_i_clk``, and on ``core_clk``
+       through a flop that holds it to the next edge and a two-flop
+       synchronizer
    * - ``adc_q_rst_n``
      - as ``adc_i_rst_n`` for the Q lane
      - as ``adc_i_rst_n``
@@ -125,20 +126,33 @@ Each domain has its own active-low reset pin, asserted asynchronously.
 
 A core reset clears both sides of a lane FIFO at once, and each side is
 released in its own domain. A lane reset clears its capture flops and FIFO write
-side at once. The join and the other lane's read pointers do not take it, so it
-reaches the core only through a two-flop synchronizer on ``core_clk``
-(``u_lane_i_reset_state_sync``, ``u_lane_q_reset_state_sync``). From the second
-``core_clk`` edge after the pin falls, the join sees the lane in reset, and at
-the next edge that lane's read pointers clear. They stay at 0 until the second
-edge after the pin rises, when the join sees the lane out of reset. Pairs
-written before the reset can leave the join until the join sees it.
+side at once. The join and the other lane's read pointers do not take it. It
+clears a ``core_clk`` flop (``u_lane_i_reset_hold``, ``u_lane_q_reset_hold``)
+that sets again at the first ``core_clk`` edge after the pin rises, and it
+reaches the core only through that flop and a two-flop synchronizer
+(``u_lane_i_reset_state_sync``, ``u_lane_q_reset_state_sync``). A reset of any
+width, even one that falls and rises between two edges, is therefore seen for
+at least two cycles. From the second ``core_clk`` edge after the pin falls, the
+join sees the lane in reset, and at the next edge that lane's read pointers
+clear. They stay at 0 until the third edge after the pin rises, when the join
+sees the lane out of reset. Pairs written before the reset can leave the join
+until the join sees it.
+
+While the join sees a lane in reset, and for four ``core_clk`` cycles after, it
+discards a start word at the other lane's head without counting it, and it
+starts no session. The other lane can write a start word with the reset or one
+sample after it, and such a word then never pairs with a start word written
+after the reset. The four cycles cover a start word written one sample after a
+reset shorter than a ``core_clk`` cycle, and they end before the words of the
+next common start can reach the join, since the converter holds valid low for
+four lane cycles after the pin rises.
 
 The write pointer drops to 0 as soon as the lane reset reaches it, and its
 synchronizer must not show the drop before the lane reset synchronizer shows
-the reset. The pin must therefore reach the first stage of the lane reset
-synchronizer earlier than the dropped pointer reaches the first stage of the
-pointer synchronizer, by more than the ``core_clk`` skew between the two
-stages and their setup and hold times. The constraints do not time this order.
+the reset. The pin's fall must therefore reach the first stage of the lane
+reset synchronizer, through the held flop's clear, earlier than the dropped
+pointer reaches the first stage of the pointer synchronizer, by more than the
+``core_clk`` skew between the two stages and their setup and hold times. The constraints do not time this order.
 ``scripts/lane_reset_order.tcl`` measures it on the layout at each corner, on
 sign-off's extraction, as part of ``make signoff``.
 
@@ -188,8 +202,9 @@ strobe. The AHB-Lite slave takes no transfer while ``hresetn`` is low. The AHB
 port stays open during a core reset because the registers live in the ``hclk``
 domain. A configuration written then reaches the core after it leaves reset.
 
-A reset pulse must last at least three cycles of the slowest clock that the pin
-reaches. The pins may be released in any order.
+A ``core_rst_n`` or ``hresetn`` pulse must last at least three cycles of the
+slowest clock that the pin reaches. A lane reset pulse may have any width that
+the flops' reset pins take. The pins may be released in any order.
 
 
 Data path
@@ -369,6 +384,14 @@ The FIFO holds 16 words, with 5-bit Gray pointers crossed by two-flop
 synchronizers both ways and storage in flops on the write side. A word written
 at a lane edge can be popped at the second ``core_clk`` edge after it at the
 earliest.
+
+The storage has 32 slots, one for each pointer value, so the slot at the write
+pointer is never an unread one, even with the FIFO full. A running lane writes
+that slot at every sample, and the pointer moves on only when the FIFO has room.
+The slot index is a copy of the write pointer that a reset clears at a lane
+clock edge, and the write enable is built from flops that the reset clears or
+sets, so that the reset can only lower it. A lane reset asserted between edges
+therefore changes no word that the core can still read.
 
 Join and position
 -----------------
@@ -650,6 +673,10 @@ and goes back to unpaired in these cases:
 * One FIFO holds 12 words or more while the other is empty (unpaired).
 * Either lane is seen in reset on ``core_clk`` (lane reset, see Resets). This
   is reported once.
+
+While either lane is seen in reset, and for four cycles after, the join
+discards a start word at the other lane's head without counting it, and no
+session starts (see Resets).
 * A pop shows that one lane has slipped by a sample or more (slip, below). The
   pair popped in that cycle still goes out.
 
@@ -986,7 +1013,8 @@ Crossings
      - reset synchronizer
    * - ``adc_i_rst_n``, ``adc_q_rst_n``
      - ``core_clk``
-     - two-flop synchronizer, asserted and released at a ``core_clk`` edge
+     - a flop that the pin clears and the next edge sets, then a two-flop
+       synchronizer, asserted and released at a ``core_clk`` edge
    * - configuration bundle
      - ``hclk`` to ``core_clk``
      - four-phase request and acknowledge, idle at 0, bundle held until
@@ -1003,7 +1031,12 @@ Crossings
        it rises
 
 A write during a configuration transfer marks the bundle for another transfer
-once the handshake is idle. Every crossing is bounded by
+once the handshake is idle. A sender clocks its held bundle only at a start,
+and the start is the AND of its pending flag, its enable and an idle flag that
+is registered one cycle after the request and the acknowledge have fallen. The
+sender's reset clears each of them, so a reset asserted between clock edges
+can't start a transfer or clock the held bundle, and the receiver keeps the
+last bundle whole. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of 12.5 ns with ``set_false_path -hold``
 and has its ``[[crossing]]`` entry in the sign-off file. In functional mode the
 lane reset pins count from ``core_clk`` with no input delay, only so that this
