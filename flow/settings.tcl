@@ -65,8 +65,9 @@ set pin_start(gain) 900.0
 set pin_start(mac) 1850.0
 set pin_start(ahb) 2400.0
 set pin_start(west) 420.0
+# Each lane region holds 392 registers with the 32-slot FIFO storage, about 76% of its free area
 set lane_region_width 180.0
-set lane_region_height 160.0
+set lane_region_height 200.0
 
 set pin_layer_south met2
 set pin_layer_north met2
