@@ -91,7 +91,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/extra"
     ],
     "seconds": null,
     "plusargs": [

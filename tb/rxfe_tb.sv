@@ -7,6 +7,7 @@ module rxfe_tb;
   timeprecision 1ps;
 
   localparam string CASE_DIR = "tests/cases/";
+  localparam string EXTRA_DIR = "tests/extra/";
   localparam int MAC_WORDS = 1 << 18;
   localparam int GAIN_WORDS = 1 << 16;
   localparam int REG_WORDS = 512;
@@ -51,6 +52,7 @@ module rxfe_tb;
 
   typedef struct {
     string  name;
+    string  folder;
     longint samples;
     int     mac_bytes;
     int     strobes;
@@ -348,7 +350,9 @@ module rxfe_tb;
     info.name = name;
     info.base = 0;
     info.samples = 0;
-    path = {CASE_DIR, name, ".params.hex"};
+    // a case that tests/cases lacks comes from tests/extra
+    info.folder = file_exists({CASE_DIR, name, ".params.hex"}) ? CASE_DIR : EXTRA_DIR;
+    path = {info.folder, name, ".params.hex"};
     read_small(path, 8, $sformatf("case %s", name), ok);
     if (!ok) return;
     info.samples = longint'(small_words[0]);
@@ -357,7 +361,7 @@ module rxfe_tb;
     info.writes = int'(small_words[3]);
     info.lead_in = int'(small_words[4]);
     for (int index = 0; index < 3; index++) info.extra[index] = small_words[5 + index];
-    if (with_samples) u_radio.load_samples({CASE_DIR, name, ".samples.hex"}, info.samples, info.base);
+    if (with_samples) u_radio.load_samples({info.folder, name, ".samples.hex"}, info.samples, info.base);
   endtask
 
   // expected MAC bytes; relaxed leaves out the status gain field
@@ -365,7 +369,7 @@ module rxfe_tb;
     string path;
     int first;
     int start;
-    path = {CASE_DIR, info.name, ".mac.hex"};
+    path = {info.folder, info.name, ".mac.hex"};
     if (info.mac_bytes == 0) return;
     if (2 * info.mac_bytes > MAC_WORDS) begin
       fail($sformatf("case %s: %0d MAC bytes do not fit the bench store", info.name, info.mac_bytes));
@@ -425,7 +429,7 @@ module rxfe_tb;
   task automatic append_expected_gain(case_t info, bit strip_reset);
     string path;
     int first;
-    path = {CASE_DIR, info.name, ".gain.hex"};
+    path = {info.folder, info.name, ".gain.hex"};
     if (info.strobes == 0) return;
     if (2 * info.strobes > GAIN_WORDS) begin
       fail($sformatf("case %s: %0d strobes do not fit the bench store", info.name, info.strobes));
@@ -452,7 +456,7 @@ module rxfe_tb;
     bit ok;
     write_defaults();
     if (info.writes == 0) return;
-    read_small({CASE_DIR, info.name, ".regs.hex"}, 2 * info.writes, $sformatf("case %s", info.name), ok);
+    read_small({info.folder, info.name, ".regs.hex"}, 2 * info.writes, $sformatf("case %s", info.name), ok);
     if (!ok) return;
     for (int index = 0; index < info.writes; index++) begin
       reg_write(small_words[2 * index][11:0], small_words[2 * index + 1]);
@@ -466,7 +470,7 @@ module rxfe_tb;
     int count;
     int wrong;
     count = 11;
-    read_small({CASE_DIR, info.name, ".status.hex"}, 3 * count, $sformatf("case %s", info.name), ok);
+    read_small({info.folder, info.name, ".status.hex"}, 3 * count, $sformatf("case %s", info.name), ok);
     if (!ok) return;
     wrong = 0;
     for (int index = 0; index < count; index++) begin
@@ -490,7 +494,7 @@ module rxfe_tb;
   task automatic check_detections(case_t info, string label);
     bit ok;
     logic [31:0] packets;
-    read_small({CASE_DIR, info.name, ".status.hex"}, 33, $sformatf("case %s", info.name), ok);
+    read_small({info.folder, info.name, ".status.hex"}, 33, $sformatf("case %s", info.name), ok);
     if (!ok) return;
     reg_read(REG_PACKETS, packets);
     for (int index = 0; index < 11; index++) begin
@@ -2781,7 +2785,7 @@ module rxfe_tb;
       "noise": return "noise:s13200";
       "stalls": return "overflow";
       "crc": return "crc,diagonal";
-      "review": return "abandon,window";
+      "review": return "abandon,window,abandon_edge";
       "slip": return "weak";
       default: return "";
     endcase
