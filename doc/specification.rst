@@ -819,7 +819,8 @@ The sample history packs four samples into a word (sample 4\ *w* + *j* in byte
 *j*), writes I and Q words at address *w* mod 512 when the fourth sample
 arrives, and counts sample indices from 0 at the session start. At replay start
 the replay boundary is ``r0 = n_b - 32*44``, where ``n_b`` is the session index
-of the latched boundary, or ``n_b mod 44`` when the session is younger. The
+of the latched boundary. When ``n_b`` is below ``32*44 + 43`` (1,451), ``r0`` is
+the first index of the boundary's phase ``n_b mod 44`` that is 43 or more. The
 replay emits samples from ``r0 - 43`` (or from 0 if that is negative) so that
 the matched-filter output at ``r0`` is complete. It emits up to one sample a
 cycle, but only samples whose word has been written.
