@@ -132,7 +132,7 @@ route: $(BUILD)/route.odb
 # constraints can't be dropped within one.
 EXTRACT = EXTRACT_DATABASE=$(1) EXTRACT_CORNER=$(2) EXTRACT_SPEF=$(3) $(OPENROAD) flow/extract.tcl
 
-ECO_SCRIPTS := flow/eco.tcl flow/eco_shift.tcl flow/sram_inputs.tcl flow/clock_nets.tcl flow/lane_inputs.tcl flow/eco_route.tcl flow/eco_snapshot.tcl flow/eco_report.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_nets.tcl flow/eco_shift.tcl flow/sram_inputs.tcl flow/clock_nets.tcl flow/lane_inputs.tcl flow/eco_route.tcl flow/eco_snapshot.tcl flow/eco_report.tcl
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb $(ECO_SCRIPTS) flow/extract.tcl flow/counts.tcl $(FLOW_BACKEND) $(CONSTRAINTS) FORCE
 	$(call hash_inputs,$(THREADS) $(PDK_ROOT))

@@ -4,6 +4,7 @@ source flow/counts.tcl
 source flow/eco_snapshot.tcl
 source flow/sram_inputs.tcl
 source flow/clock_nets.tcl
+source flow/eco_nets.tcl
 set ::clock_tree_built 1
 open_database $build_dir/route.odb
 set_dont_use $repair_dont_use
@@ -67,6 +68,11 @@ puts "SRAM outputs buffered: $sram_buffers"
 # The placement estimates that repair works on below read such a net at under half its extracted slew,
 # so the step judges the extraction, before any repair.
 widen_slow_clock_nets
+
+# Fix chain ends, slow signal nets and slow register clock nets on the extraction
+keep_first_stages_off_chain_ends
+buffer_slow_signal_nets
+split_slow_register_clock_nets
 
 # Repair slew and capacitance, then setup, then hold, on placement estimates
 # The extraction judges before and after, but repair works on estimates: a net that repair splits keeps
