@@ -69,8 +69,9 @@ puts "SRAM outputs buffered: $sram_buffers"
 # so the step judges the extraction, before any repair.
 widen_slow_clock_nets
 
-# Fix chain ends, slow signal nets and slow register clock nets on the extraction
+# Fix chain ends, storage drive, slow signal nets and slow register clock nets on the extraction
 keep_first_stages_off_chain_ends
+strengthen_storage_flops
 buffer_slow_signal_nets
 split_slow_register_clock_nets
 

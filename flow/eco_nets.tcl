@@ -92,16 +92,30 @@ proc keep_first_stages_off_chain_ends {} {
   return $moved
 }
 
-# Buffer each signal net whose loads read over the limit at ss, and each lane FIFO storage output, at
-# the driver
+# Give each lane FIFO storage flop the stronger drive
 # The storage flops (sedfxbp_1) drive the read multiplexers 150 to 180 um away. In run reset-sign 15 of
 # their output pins read 0.76 to 0.88 ns at ss after the ECO's reroute, though none had read over 0.62 ns
-# on the routing stage's extraction, so every storage output gets a buffer.
+# on the routing stage's extraction, so every storage flop becomes a sedfxbp_2. A buffer on each of the
+# 704 outputs instead crowded the lane regions until the ECO's global route gave up the lane clocks'
+# wide rule for congestion (run reset-buffer).
+proc strengthen_storage_flops {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__sedfxbp_2]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {u_fifo\.storage} [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__sedfxbp_1"} continue
+    $inst swapMaster $strong
+    incr count
+  }
+  puts "storage flops given the stronger drive: $count"
+  return $count
+}
+
+# Buffer each signal net whose loads read over the limit at ss, at the driver
 proc buffer_slow_signal_nets {} {
   global signal_slew_limit
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  set storage_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
   set slow {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
@@ -110,7 +124,7 @@ proc buffer_slow_signal_nets {} {
     set driver_master [[$driver getInst] getMaster]
     if {[$driver_master isBlock] || [regexp {conb} [$driver_master getName]]} continue
     set worst [worst_load_slew $net]
-    if {$worst > $signal_slew_limit || [regexp {u_fifo\.storage} [[$driver getInst] getName]]} {
+    if {$worst > $signal_slew_limit} {
       lappend slow [list $net $driver $worst]
     }
   }
@@ -118,8 +132,7 @@ proc buffer_slow_signal_nets {} {
   foreach entry $slow {
     lassign $entry net driver worst
     set driver_inst [$driver getInst]
-    set master [expr {[regexp {u_fifo\.storage} [$driver_inst getName]] ? $storage_master : $strong}]
-    set buffer [odb::dbInst_create $block $master "eco_slew_buffer_$count"]
+    set buffer [odb::dbInst_create $block $strong "eco_slew_buffer_$count"]
     set driver_net [odb::dbNet_create $block "eco_slew_net_$count"]
     $driver disconnect
     $driver connect $driver_net
