@@ -2,10 +2,11 @@
 # Run in eco.tcl while the extraction of the routed database is loaded, before any repair on estimates.
 
 # Slew limits at ss on the extraction
-# A signal net is buffered at its driver from 0.6 ns on, against the 0.75 ns that sign-off holds every
-# pin to. A register clock net of run reset-sign read 0.265 ns at ss and 168 ps at tt, against
+# A signal net's driver is sized up, or the net buffered at it, from 0.5 ns on, against the 0.75 ns
+# that sign-off holds every pin to. The ECO routes every net again, and in run reset-release an
+# o311ai_4's output went from 0.575 ns on the routing stage's extraction to 0.844 ns after it. A register clock net of run reset-sign read 0.265 ns at ss and 168 ps at tt, against
 # sign-off's 150 ps at tt, so a register clock net is split from 0.24 ns at ss.
-set signal_slew_limit 0.6
+set signal_slew_limit 0.5
 set register_clock_slew_limit 0.24
 set buffer_pattern {__(clk)?(buf|inv|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$}
 set first_stage_pattern {sync_stage1_q|reset_hold\.held_n}
@@ -111,7 +112,22 @@ proc strengthen_storage_flops {} {
   return $count
 }
 
-# Buffer each signal net whose loads read over the limit at ss, at the driver
+# The next drive of a cell, at least twice its own, or nothing
+proc stronger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} [$master getName] -> base drive]} {
+    return "NULL"
+  }
+  foreach candidate {2 4 8 12 16} {
+    if {$candidate < 2 * $drive} continue
+    set stronger [[ord::get_db] findMaster ${base}_$candidate]
+    if {$stronger ne "NULL"} {
+      return $stronger
+    }
+  }
+  return "NULL"
+}
+
+# Size up the driver of each signal net whose loads read over the limit at ss, or buffer the net at it
 proc buffer_slow_signal_nets {} {
   global signal_slew_limit
   set block [ord::get_db_block]
@@ -129,9 +145,18 @@ proc buffer_slow_signal_nets {} {
     }
   }
   set count 0
+  set resized 0
   foreach entry $slow {
     lassign $entry net driver worst
     set driver_inst [$driver getInst]
+    set stronger [stronger_master [$driver_inst getMaster]]
+    if {$stronger ne "NULL"} {
+      puts [format "  %s (%s %s): %.3f ns at ss, driver made a %s" [$net getName] [[$driver_inst getMaster] getName] \
+        [$driver_inst getName] $worst [$stronger getName]]
+      $driver_inst swapMaster $stronger
+      incr resized
+      continue
+    }
     set buffer [odb::dbInst_create $block $strong "eco_slew_buffer_$count"]
     set driver_net [odb::dbNet_create $block "eco_slew_net_$count"]
     $driver disconnect
@@ -144,8 +169,8 @@ proc buffer_slow_signal_nets {} {
       [$driver_inst getName] $worst]
     incr count
   }
-  puts "signal nets buffered for slew: $count"
-  return $count
+  puts "signal nets for slew: $resized drivers sized up, $count nets buffered"
+  return [expr {$resized + $count}]
 }
 
 # Split each register clock net whose registers read over the limit at ss
