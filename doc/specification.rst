@@ -2140,7 +2140,15 @@ with half its wire resistance. The tree stage can leave a region's gate copies
 far from their net's driver: one net read up to 0.760 ns in run gate-rec,
 against the 0.75 ns above, and 0.585 ns once widened (design review
 G15). The placement estimates read such a net at under half its extracted
-slew, so the step judges the extraction. It then repairs slew and capacitance,
+slew, so the step judges the extraction. On the same extraction it moves a
+crossing's first stage that ends a scan chain ahead of the flop before it,
+gives every lane FIFO storage flop a sedfxbp_2, sizes up the driver of every
+signal net with a load over 0.5 ns at ss (to at least twice its drive, or
+buffers the net where no larger drive exists), and splits every register clock
+net with a register over 0.24 ns at ss, the slew that matches 150 ps at tt,
+between its driver and a copy of it. The rerouting below can raise a net's
+slew by half (0.575 to 0.844 ns in run reset-drive) and a storage output's
+more than threefold, so these limits lie well under 0.75 ns. It then repairs slew and capacitance,
 setup, and hold with a 0.08 ns margin, on placement estimates, because a net
 that repair splits keeps its whole extracted network otherwise. It legalizes
 only the new and resized cells, and moves each conb_1 tie cell that abuts a

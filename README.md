@@ -12,21 +12,35 @@ cut the power on the workload from 115.7 mW to 75.4 mW (goal: 98.0 mW or
 less) on the same outline and pins. Release 1.3 mends how the tracker,
 detection and the AGC take a configuration bundle, the return to search after
 a packet, the RESET record's gain and the way a lane reset reaches the core.
+Release 1.4 takes a lane reset of any width to both sides of its FIFO, keeps a
+start word written with a lane reset from pairing, and keeps a reset's
+assertion from changing the held handshake bundles and the lane FIFO words.
 
-![Routed design](runs/images/mend-layout.png)
+![Routed design](runs/images/reset-layout.png)
 
-The picture shows the routing metals of the GDS of run `mend-b` (release
-1.3, see `runs/`), with four SRAMs in the north row, two behind the MAC pins,
-and `core_clk` entering from the north edge between the second and third.
+The picture shows the routing metals of the GDS of run `reset-release`
+(release 1.4, see `runs/`), with four SRAMs in the north row, two behind the
+MAC pins, and `core_clk` entering from the north edge between the second and
+third.
 
 ## Status
 
 | Release | Commit | Sign-off |
 |---|---|---|
+| 1.4, lane reset and reset assertion mends | `e70976a` | signed off, run reset-release: `make release` gave `SIGNOFF PASS pianette_rxfe: 30 passed; not applicable: frozen, rebuilt, levels, faults`, and every project script passed |
 | 1.3, bundle and reset mends | `753e7ef` | not signed off: `make signoff` (run mend-b) gave `SIGNOFF OPEN pianette_rxfe (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, rebuilt, levels, faults, record`, open only on the test vectors' second RESET record (test=reset_core, and coverage, mutants and gate simulation, which repeat that run); every other check and every project script passed |
 | 1.2, clock gating | `63ad2ea` | signed off, run gate-release: `make release` gave `SIGNOFF PASS pianette_rxfe: 29 passed`, and every project script passed; the bench runs 48 s against 40 s (open), and the flow does not repeat exactly at a fixed thread count (open, design review G16) |
 | 1.1, lane slip ECO | `e97b1184cc3e7955d7d686926ae4cf0cf9bc4c20` | signed off: `make release` gave SIGNOFF PASS on both levels, and every project script passed; the bench runs 49 s against 40 s (open) |
 | 1.0 | `2ec93ceb99f7a788bbe2db93d59e194c8a1acf47` | signed off, run `close-d`: `SIGNOFF PASS pianette_rxfe: 30 passed` under the release bars |
+
+The 1.4 section's figures come from run reset-release (`runs/reset.rst`),
+`make release` at `e70976a` in a clean clone with 7 threads. Its stages up to
+routing were built in another clean clone (rel-a) from an empty build folder
+at `6c6eaf8`, whose inputs to those stages are the same by content, and the
+ECO and later stages ran at `e70976a`. `runs/signoff.csv` comes from run
+reset-sign, `make signoff` on that routed database before the ECO's new
+steps, and the release run's record check compared with it. Commits after
+`e70976a` add run records and documents only.
 
 The 1.3 section's figures come from run mend-b (`runs/mend.rst`), `make
 signoff` in a clean clone of `753e7ef` with an empty build folder and 7
@@ -46,6 +60,70 @@ gate-final (`make signoff` in a second clean clone, the same way), wrote
 add run records and documents only. Runs gate-sign and gate-fix (`runs/gate-sign.rst`, `runs/gate-fix.rst`)
 hold the earlier 1.2 figures. The 1.1 and 1.0 figures come from the runs
 that their sections name.
+
+### Release 1.4
+
+Release 1.4 changes the RTL of 1.3 in four places and is laid out again from
+RTL on the same outline and pins, with taller lane regions:
+
+- Each lane reset pin clears a `core_clk` flop (`rxfe_reset_hold`) that sets
+  again at the first edge after the pin rises, ahead of the lane reset
+  synchronizer, so a lane reset of any width, even one between two `core_clk`
+  edges, clears both sides of its FIFO and reaches the join.
+- While a lane is seen in reset, and for four `core_clk` cycles after, the
+  join discards a start word at the other lane's head without counting it and
+  starts no session, so a start word written with a lane reset never pairs
+  with one written after it.
+- A handshake sender starts only from flops that its reset clears (the
+  pending flag, the enable and an idle flag registered a cycle after the
+  handshake returns to idle), so a reset asserted between clock edges can't
+  clock its held bundle. The status registers keep the last snapshot whole
+  through a core reset, and the core keeps the last configuration bundle
+  through an `hresetn`.
+- Each lane FIFO has 32 storage slots, one for each pointer value, written at
+  every sample of a running lane through a slot index that the reset clears
+  at a lane edge, so a lane reset's assertion can't change a word that the
+  core can still read. The lane regions are 200 um high in place of 160 to
+  hold the larger storage.
+
+The test vectors are the lock's corrected ones, and `tb/pending` is empty.
+test=pairing checks short lane resets and lane resets at a common start, the
+four-state simulation forces the reset skew against both handshake senders,
+and test=review adds a case that catches mutant 10 from vectors in
+`tests/extra/`, written by `model/gen_extra.py`. The ECO now fixes, on the
+routed extraction, a crossing first stage at a scan chain's end, slow signal
+nets and slow register clock nets, and gives the FIFO storage flops the
+stronger sedfxbp_2 (`flow/eco_nets.tcl`).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Power on the workload | 98.0 mW at most (goal) | 77.69 mW | sign-off's power check, run reset-release |
+| Setup and hold, every mode and corner | slack 0 or more | setup +0.253 ns (func, ss), hold +0.066 ns (ff) | sign-off's slack check, run reset-release |
+| Clock pin slew | 150 ps at most at tt | 116.0 ps | sign-off's clocks check, run reset-release |
+| Pin slew | 0.75 ns at most at ss | within, on every pin | sign-off's electrical check, run reset-release |
+| core_clk insertion, ss and ff | 3.5 ns or less | 3.305 / 1.269 ns | `scripts/core_clock.tcl`, run reset-release |
+| core_clk skew, ss and ff | 0.6 ns or less | 0.464 / 0.208 ns | as above |
+| Lane spread and insertion, ss and ff | spread 0.5 ns, insertion 1.5 ns | I 0.089 / 1.363 ns, Q 0.110 / 1.357 ns at ss; I 0.030 / 0.520 ns, Q 0.044 / 0.523 ns at ff | `scripts/lane_spread.tcl`, run reset-release |
+| Block's share of the lane phase bound | 1.67 ns | 1.036 / 0.330 ns at ss / ff | `scripts/lane_phase.tcl`, run reset-release |
+| Lane reset ahead of the write pointer | margin above 0 | I 1.792 / 0.618 ns, Q 1.862 / 0.641 ns at ss / ff | `scripts/lane_reset_order.tcl`, run reset-release |
+| SRAM input slew at ss | 0.4 ns | all 288 within, worst 0.368 ns | `scripts/sram_slew.tcl`, run reset-release |
+| Utilization, IR drop, DRC, LVS, antennas | 45%, 3%, clean | 44.8%, 0.65%, 0 violations, 12 of 12, 0 nets | sign-off, run reset-release |
+| Crossings, RTL against layout, equivalence | pass | crossings 11 of 11 (8,629 crossings), rtl 7 of 7, equiv 6 of 6 | sign-off, run reset-release |
+| Scan shift, four-state simulation, views | pass | all 8 chains (8,708 flops); 5,720 output checks, 0 unknown, both skew checks; views read back | the release run's project scripts, run reset-release |
+| Bench, gate simulation | every run passes | 18 of 18 items (31.5 s of runs); 24 of 24 | sign-off's bench and gatesim checks, run reset-release |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | 99.27% and 98.91%; 26 of 30 and 16 of 20 | sign-off, run reset-release |
+
+Release 1.4 is signed off: `make release` at `e70976a` (run reset-release)
+gave SIGNOFF PASS under the release bars, and every project script passed.
+Its record check compared the run with run reset-sign's `runs/signoff.csv`
+(18 of 18 figures within 2%).
+
+#### Rebuilding 1.4
+
+Check out `e70976a` or a later commit of this branch that changes only
+records and documents, point `build/` at an empty folder and run `make
+release THREADS=7`. The routing stage took about an hour in run reset-sign,
+and the whole run about two and a half hours.
 
 ### Release 1.3
 
@@ -89,14 +167,10 @@ neighbours, and repairs antennas on the global routes first.
 | Gate simulation | every run passes | 22 of 24: reset_core on both netlists (open, as above) | sign-off's gatesim check, run mend-b |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | not judged by sign-off (open, as above); 99.26% and 98.90%, 26 of 30 and 16 of 20 in a copy with the model's second RESET record | `-j 4 --only bench,coverage,mutants` in that copy at `2bdf5e1` |
 
-The test vectors are locked, and their second RESET record, after the core
-reset in mid-traffic of case reset, carries gain 0 where the Status word
-gives 127 and the model writes 06 00 f0 07, while the first record of every
-case carries 127 (design review C10). `tb/pending` lists the reset_core run and
-the checks that repeat it, so `make signoff` reads SIGNOFF OPEN on them and
-`make release`, whose bars allow nothing open, was not run. Once the vectors
-are corrected, `make release` at `753e7ef` or a later commit that changes only
-records and documents needs no other change.
+Release 1.3 was not signed off. The locked test vectors' second RESET record
+then carried gain 0 where the Status word gives 127 (design review C10), so
+`tb/pending` listed the reset_core run and the checks that repeat it, and
+`make release` was not run. The lock's vectors were corrected for release 1.4.
 
 #### Rebuilding 1.3
 
@@ -267,56 +341,59 @@ specification accepts, and each column costs about 1,500 cells.
 
 ### Closed and open
 
-Closed: the RTL of release 1.3 with its six mends, each with its test; the
-narrowed reset crossing entries, which the layout of run mend-b passes; the
-lane reset order check; the flow's exact repeat at a fixed thread count
-(design review G16); and run mend-b's layout, with every target of the 1.3
-section met and every project script passing. Release 1.2 stays signed off
-at `63ad2ea` (run gate-release). The specification, interface and
-integration documents describe release 1.3, and the integration notes take
-run mend-b's figures.
+Closed: the RTL of release 1.4 with its four mends, each of the first three
+with a check that failed on 1.3 and passes now (test=pairing for the lane
+resets, the four-state simulation's skew checks for the handshake senders);
+the lock's corrected test vectors, with `tb/pending` empty; mutant 10, caught
+by the abandon_edge case; the ECO's fixes for a chain end on a crossing first
+stage, slow storage outputs and a slow register clock net; and
+run reset-release's layout, signed off under the release bars with every
+target of the 1.4 section met and every project script passing. The specification, interface and integration documents
+describe release 1.4, and the integration notes take run reset-release's
+figures. Release 1.2 stays signed off at `63ad2ea` (run gate-release).
 
-Open after release 1.3:
+Open after release 1.4:
 
-- Release 1.3 is not signed off. The test vectors' second RESET record
-  carries gain 0 (design review C10), so test=reset_core fails in the bench and
-  in gate simulation on both netlists, and sign-off's coverage and mutants
-  checks, which need every run to pass, cannot judge the RTL. `tb/pending`
-  lists the four. With the model's record in a copy of the vectors, every
-  run passes, and coverage and mutants meet their bars (1.3 table).
-- The handshake senders' held bundles can take part of a new value when a
-  reset is asserted near a clock edge while a request is in flight (design
-  review C9), so one status snapshot or configuration bundle can be mixed
-  around a core reset or an `hresetn` asserted off its clock. This was found
-  by reading the RTL and is not mended.
+- No test forces the lane FIFO race that the 32-slot storage removes (design
+  review D4); a two-state simulation cannot skew a reset's arrival between
+  flops, and the fix rests on reading the RTL.
+- The join's four-cycle tail after a lane reset relies on the converter
+  holding valid low for four lane cycles after the pin rises, as the
+  integration notes require; it ends at most 100 ns after the pin rises, and
+  the next common start's words reach the join 118 ns after it at the
+  earliest (specification, Resets).
+- The scan stage keeps only flops named `sync_stage1_q` off the chain ends.
+  The ECO moves any other crossing first stage, the lane reset hold flops
+  among them, off a chain end (`flow/eco_nets.tcl`); the scan stage's own
+  rule was not widened, since that would have rebuilt the layout from the
+  scan stage.
+- Sign-off's rtl check failed on 556 registers when the lane reset hold flop
+  was written in the top module, and passes with the same flop in a module
+  of its own (`runs/reset.rst`). The cause was not found.
 - The order of a lane reset against its FIFO's write pointer drop rests on
   path delays that the constraints do not time (C8). `make signoff` measures
-  it at ss and ff; the margins are in the 1.3 table.
+  it at ss and ff; the margins are in the 1.4 table, smaller than in 1.3
+  since the reset now passes the hold flop's clear arc.
 - Sign-off's crossing check stops at a register that a reset clears, so a path
   from such a register into logic that the reset does not clear is not
-  followed (C7); the narrowed entries catch the fault of 1.2 because the lane
-  reset entries name no `core_clk` register but the synchronizer's first
-  stage.
+  followed (C7).
 - The tree stage can leave a region's gate copies far from their net's driver
-  (G15); the ECO's widening step covers such a net and widened none in
-  mend-b.
-- The bench's runs took 29.5 s together in run mend-b's bench check and
-  36.3 s in run mend-npc, under the 40 s asked, against 48 to 50 s in the runs
-  of 1.2. The figure follows the machine's load, so it is
-  watched, not closed.
-- `core_clk` skew at ss reads 0.597 ns in run mend-b against the 0.6 ns
-  limit (0.556 ns in mend-npc, 0.526 ns in 1.2's gate-release); it passes,
-  with 3 ps to spare.
+  (G15), and one of its register clock nets read 168 ps at tt in reset-sign;
+  the ECO now splits such a net.
+- Mutants that survive: 12, 13, 20 and 28 of the whole draw and 92, 97, 98
+  and 99 of the control draw (`tb/README.rst`). 12 and 20 were reasoned to be
+  equivalent, without a proof; 13 and 28 are caught by RTL assertions that
+  sign-off's mutants check does not read. Both bars are met.
+- Global routing's estimate reads setup far below the routed extraction on
+  the DSSS demodulator's step adder (-1.935 ns before repair in reset-sign),
+  and the routing stage's repair took most of its 3,678 s.
+- The bench's runs take about 25 to 37 s together, against the 40 s asked;
+  the figure follows the machine's load, so it is watched, not closed.
 - The clock gate duty probe runs in Verilator, which has two states, so it
   cannot see an unknown enable; the four-state simulation checks the block's
-  outputs after reset, not each gate's enable.
-- Mutants that survive in the copy with the model's record: 9, 12, 13 and 28
-  of the whole draw and 92, 97, 98 and 99 of the control draw
-  (`tb/README.rst`). The bars are met there; no test was added for them.
-- Global routing's estimate reads setup about 0.6 ns below the routed
-  extraction on the DSSS demodulator's step adder, whose multiplier register
-  stands 480 um away, so detailed routing now starts from -0.4 ns at global
-  route (`flow/backend.tcl`); the placement of that path is unchanged.
+  outputs after reset and the held bundles, not each gate's enable.
+- The flow ran in one clone for 1.4, so its exact repeat at 7 threads (design
+  review G16, closed in 1.3) was not checked again.
 
 Open from earlier releases, and not part of any target:
 
