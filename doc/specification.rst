@@ -673,12 +673,12 @@ and goes back to unpaired in these cases:
 * One FIFO holds 12 words or more while the other is empty (unpaired).
 * Either lane is seen in reset on ``core_clk`` (lane reset, see Resets). This
   is reported once.
+* A pop shows that one lane has slipped by a sample or more (slip, below). The
+  pair popped in that cycle still goes out.
 
 While either lane is seen in reset, and for four cycles after, the join
 discards a start word at the other lane's head without counting it, and no
 session starts (see Resets).
-* A pop shows that one lane has slipped by a sample or more (slip, below). The
-  pair popped in that cycle still goes out.
 
 Two heads that both carry a start bit with equal tags start a new session in
 place. Every new session and every fault ends the packet in progress. The start

@@ -78,8 +78,8 @@ RTL on the same outline and pins, with taller lane regions:
   pending flag, the enable and an idle flag registered a cycle after the
   handshake returns to idle), so a reset asserted between clock edges can't
   clock its held bundle. The status registers keep the last snapshot whole
-  through a core reset, and the core keeps the last configuration bundle
-  through an `hresetn`.
+  through a core reset, and an `hresetn` leaves the configuration sender's
+  held bundle as it was.
 - Each lane FIFO has 32 storage slots, one for each pointer value, written at
   every sample of a running lane through a slot index that the reset clears
   at a lane edge, so a lane reset's assertion can't change a word that the
