@@ -45,6 +45,31 @@ def abandon_edge_case():
     return case
 
 
+# 11 Mb/s frames 6 dB under the level that puts the symbol peak on the AGC target, on the usual noise
+# floor of -15 dB, so the chip SNR is 9 dB
+CCK_NOISE_LEVEL = -6.0
+CCK_NOISE_FRAMES = 2
+
+
+def cck_noise_case():
+    """11 Mb/s frames near the noise floor, where codeword metrics come close.
+
+    Every decision of the correlator bank must be the model's, and at this level the model
+    still decodes every byte as sent."""
+    case = cases.Case("cck_noise", 38)
+    segment = case.segment()
+    segment.gap(30)
+    expected = [(None, tables.STATUS_RESET)]
+    for n in range(CCK_NOISE_FRAMES):
+        data = cases.payload(9000 + n, 100)
+        segment.frame(tx.Frame(data, 3, True), level=CCK_NOISE_LEVEL, cfo=(-1) ** n * 30e3,
+                      delay=0.3 + 0.4 * n, phase=0.7 + 1.1 * n, slot=11 + 17 * n)
+        segment.gap(30)
+        expected.append((data, tables.STATUS_OK))
+    case.expected = expected
+    return case
+
+
 def main():
     # the writers of gen_cases, pointed at this folder and header
     cases.OUTPUT = OUTPUT
@@ -65,6 +90,13 @@ def main():
         raise SystemExit("abandon_edge: no gain step at the release symbol %d: %s" % (release, model.strobes))
     print("    replay from r0 %d, abandoned at sample %d, gain step at the release symbol %d"
           % (packet["r0"], packet["end"][2], release))
+    cases.write_case(case, model, written)
+
+    print("cck_noise", flush=True)
+    case = cck_noise_case()
+    model = cases.check_timing(case)
+    cases.expect_frames(case, model, case.expected)
+    cases.describe_packets(model)
     cases.write_case(case, model, written)
 
     manifest = ["%s %d %s" % entry for entry in written]

@@ -37,6 +37,9 @@ Mend-gr, mend-npc, mend-b and mend-a are release 1.3 in two clean clones
 mend-npc failed sign-off's drc on one npc.2 at ``8bd52b5``, and mend-b is
 release 1.3's sign-off run, open only on the test vectors; mend-a built the
 same databases as mend-b and was not signed off.
+Faults-bench (``runs/faults.rst``) ran the bench alone, after release 1.4, on
+the new crc checks and on two one-line faults; it built no layout and has no
+row below.
 
 ============= ============= ======== ======== ============ ================ ======= ============ ==============
 Run           Stage reached WNS (ns) TNS (ns) Hold (ns)    Overflow         DRC     Utilization  RTL

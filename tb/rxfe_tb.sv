@@ -284,6 +284,26 @@ module rxfe_tb;
     u_ahb.transfer(write, address, size, 32'h0000_0003, 1'b1, unused);
   endtask
 
+  // A write and then a read of one register in consecutive transfers, with two complementary
+  // patterns: the read returns the value written, so every field bit reads 1 and 0 in the data
+  // phase of the write that sets it
+  task automatic expect_write_then_read(logic [11:0] address, logic [31:0] mask, string what);
+    logic [31:0] patterns [2];
+    logic [31:0] value;
+    bit write_error;
+    bit read_error;
+    patterns[0] = 32'h5555_5555;
+    patterns[1] = 32'hAAAA_AAAA;
+    foreach (patterns[index]) begin
+      u_ahb.write_then_read(address, patterns[index], value, write_error, read_error);
+      if (write_error || read_error || value !== (patterns[index] & mask)) begin
+        fail($sformatf("%s: write 0x%08x, read in the next transfer: write error %0d, read error %0d, %s",
+                       what, patterns[index], write_error, read_error,
+                       $sformatf("read 0x%08x, expected 0x%08x", value, patterns[index] & mask)));
+      end
+    end
+  endtask
+
   task automatic write_defaults();
     reg_write(REG_DETECT, DETECT_DEFAULT);
     reg_write(REG_ACCUM, ACCUM_DEFAULT);
@@ -2207,6 +2227,12 @@ module rxfe_tb;
     expect_reg(REG_AGC_TARGET, 32'h0000_03FF, 32'hFFFF_FFFF, "crc: AGC_TARGET written with ones");
     reg_write(REG_AGC_LIMITS, 32'hFFFF_FFFF);
     expect_reg(REG_AGC_LIMITS, 32'h00FF_7F7F, 32'hFFFF_FFFF, "crc: AGC_LIMITS written with ones");
+
+    // a write and then a read of one register in consecutive transfers
+    expect_write_then_read(REG_DETECT, 32'h0003_FF0F, "crc: DETECT");
+    expect_write_then_read(REG_ACCUM, 32'h0000_001F, "crc: ACCUM");
+    expect_write_then_read(REG_AGC_TARGET, 32'h0000_03FF, "crc: AGC_TARGET");
+    expect_write_then_read(REG_AGC_LIMITS, 32'h00FF_7F7F, "crc: AGC_LIMITS");
     write_defaults();
 
     // sizes other than a word
@@ -2784,7 +2810,7 @@ module rxfe_tb;
       "pairing": return "pairing";
       "noise": return "noise:s13200";
       "stalls": return "overflow";
-      "crc": return "crc,diagonal";
+      "crc": return "crc,diagonal,cck_noise";
       "review": return "abandon,window,abandon_edge";
       "slip": return "weak";
       default: return "";

@@ -40,7 +40,9 @@ at `6c6eaf8`, whose inputs to those stages are the same by content, and the
 ECO and later stages ran at `e70976a`. `runs/signoff.csv` comes from run
 reset-sign, `make signoff` on that routed database before the ECO's new
 steps, and the release run's record check compared with it. Commits after
-`e70976a` add run records and documents only.
+`e70976a` add run records and documents, and two checks in the bench's crc
+run with a case of the project's own vectors (see Bench checks after
+release 1.4); the RTL, constraints and flow scripts are those of `e70976a`.
 
 The 1.3 section's figures come from run mend-b (`runs/mend.rst`), `make
 signoff` in a clean clone of `753e7ef` with an empty build folder and 7
@@ -124,6 +126,19 @@ Check out `e70976a` or a later commit of this branch that changes only
 records and documents, point `build/` at an empty folder and run `make
 release THREADS=7`. The routing stage took about an hour in run reset-sign,
 and the whole run about two and a half hours.
+
+#### Bench checks after 1.4
+
+test=crc now also reads each RW register in the transfer after a write to
+it, which must return the value written, and plays case cck_noise from
+`tests/extra/`: two 11 Mb/s frames at a chip SNR of 9 dB, where codeword
+scores come close and every byte must be the model's. Each catches a
+one-line fault that passed every other test (`tb/README.rst`, Mutants): the
+read value of `gain_min` taking `hwdata[5:0]`, and the correlator bank's
+`pair_im[1]` left undriven. Run faults-bench (`runs/faults.rst`) gave the
+bench's 18 of 18 items on the RTL of `e70976a` and the failure of test=crc on
+each fault. The new checks have not yet run on the netlists (gate
+simulation).
 
 ### Release 1.3
 
