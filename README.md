@@ -122,10 +122,10 @@ Its record check compared the run with run reset-sign's `runs/signoff.csv`
 
 #### Rebuilding 1.4
 
-Check out `e70976a` or a later commit of this branch that changes only
-records and documents, point `build/` at an empty folder and run `make
-release THREADS=7`. The routing stage took about an hour in run reset-sign,
-and the whole run about two and a half hours.
+Check out `e70976a` or a later commit of this branch (later commits change
+only records, documents and the bench), point `build/` at an empty folder
+and run `make release THREADS=7`. The routing stage took about an hour in
+run reset-sign, and the whole run about two and a half hours.
 
 #### Bench checks after 1.4
 
@@ -137,8 +137,12 @@ one-line fault that passed every other test (`tb/README.rst`, Mutants): the
 read value of `gain_min` taking `hwdata[5:0]`, and the correlator bank's
 `pair_im[1]` left undriven. Run faults-bench (`runs/faults.rst`) gave the
 bench's 18 of 18 items on the RTL of `e70976a` and the failure of test=crc on
-each fault. The new checks have not yet run on the netlists (gate
-simulation).
+each fault. Run faults-release, `make release` at `b1f1655` in a clean clone
+whose flow rebuilt release 1.4's layout, gave `SIGNOFF PASS pianette_rxfe: 30
+passed; not applicable: frozen, rebuilt, levels, faults` with every project
+script passing: bench 18 of 18, gate simulation 24 of 24 with the new checks
+on both netlists, coverage 99.27% and 98.91%, mutants 26 of 30 and 16 of 20,
+and the layout figures of the 1.4 table unchanged.
 
 ### Release 1.3
 
@@ -402,8 +406,11 @@ Open after release 1.4:
 - Global routing's estimate reads setup far below the routed extraction on
   the DSSS demodulator's step adder (-1.935 ns before repair in reset-sign),
   and the routing stage's repair took most of its 3,678 s.
-- The bench's runs take about 25 to 37 s together, against the 40 s asked;
-  the figure follows the machine's load, so it is watched, not closed.
+- The bench's runs took about 25 to 37 s together up to release 1.4,
+  against the 40 s asked, and follow the machine's load. On the machine of
+  run faults-release they took 45 s before the crc checks of `b1f1655` and
+  46 s with them, with nothing else running, and 72 s within that sign-off
+  run (`runs/faults.rst`), so the 40 s is missed there.
 - The clock gate duty probe runs in Verilator, which has two states, so it
   cannot see an unknown enable; the four-state simulation checks the block's
   outputs after reset and the held bundles, not each gate's enable.
